@@ -21,10 +21,17 @@ input_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "noc_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains and lockup latches are stitched after placement; the RTL ties the top's scan_out low"
+reason = "scan chains and lockup latches are stitched after placement: the RTL ties the top's scan_out low and joins each copy's scan outputs straight to the next copy's scan inputs, which the layout reaches through a lockup latch. The copies' scan inputs are held low for the comparison, since a copy reads them only with scan_en high, as its own equivalence check with scan_en low shows"
+
+[[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+to = ["u_ahb_slave.*", "u_crossing_fabric.request*"]
+modes = ["func"]
+reason = "the AHB-Lite bus reset, which the fabric releases synchronously to fclk and holds for at least one fclk edge (Interface, Resets): the slave and the request register of the crossing's fabric side take it as a synchronous reset, as AHB-Lite slaves do, so that a transfer in the first cycle after the release is seen; an assertion between edges lands while the master is in reset too; tested by the cluster bench's fabric reset cases"
 
 [[crossing]]
 scheme = "reset"
@@ -36,6 +43,26 @@ reason = "asynchronous assertion, release through a reset synchronizer in each d
 scheme = "static"
 from = ["cluster_row", "cluster_column", "test_mode"]
 reason = "straps and test mode are constant while the clocks run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing_fabric.request", "u_crossing_core.acknowledge", "u_crossing_core.core_ready"]
+reason = "the request and acknowledge of the configuration crossing's four-phase handshake and the core side's ready, each into a two-stage synchronizer of the other clock; core_ready's synchronizer is cleared by the core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing_fabric.request_address", "u_crossing_fabric.request_write", "u_crossing_fabric.request_wdata"]
+reason = "held while the request is high: the core side captures them only on an issue that follows from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing_core.read_data"]
+reason = "held while the acknowledge is high: the slave captures the read data only when the synchronized acknowledge completes the access"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tile_*.cfg_rdata"]
+reason = "only the tile's constant read bits (13, 15 and 21 to 31, tied inside the tile and listed as constant outputs at its level) have no clock in its timing model; the others are timed from clk"
 
 [[timing.port]]
 name = "scan_*"
@@ -81,7 +108,7 @@ load_ff = 5.0
 name = "noc_tile"
 lef = "build/tile_backend/views/noc_tile.lef"
 gds = "build/noc_tile/final/6_final.gds"
-lib = "build/tile_backend/views/noc_tile_*.lib"
+lib = { slow = "build/tile_backend/views/noc_tile_slow.lib", typical = "build/tile_backend/views/noc_tile_typical.lib", fast = "build/tile_backend/views/noc_tile_fast.lib" }
 
 # The tile is a hardened block with its own bench and its own mutants run at the noc_tile level
 [[mutants.keep]]
@@ -94,3 +121,13 @@ names = ["ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ah
          "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
          "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot"]
 reason = "the slave decodes address bits 15:0 only, after the interconnect's select, and AHB-Lite lets a slave ignore burst and protection"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] tells IDLE from BUSY and NONSEQ from SEQ; the slave answers every NONSEQ and SEQ beat alike and ignores IDLE and BUSY, so it reads HTRANS[1] only"
+
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_copy*"]
+reason = "DLLx1 lockup latches between the copies' scan chains, added by the scan stitching after placement; open while clk is low, so that the next copy takes the bit half a cycle later"

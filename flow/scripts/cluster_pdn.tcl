@@ -23,8 +23,9 @@ foreach layer {M8 M9} {
         -offset [expr {$period / 4}] -starts_with POWER
 }
 
-add_pdn_connect -grid cluster -layers {M2 M7}
-# pdngen's default cut arrays break the deck's V7 and V8 spacing
+# pdngen's default cut arrays break the deck's spacing: the stack from the rails to M7 gets 1 by 8 V6 cuts 66 nm
+# apart (34 nm spacing, the deck wants 45), and V7 and V8 break theirs too
+add_pdn_connect -grid cluster -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid cluster -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 

@@ -54,3 +54,12 @@ cluster_first_route,noc_cluster,detail_route,not run,not run,not run,0,0,2338.5
 cluster_first_route,noc_cluster,final,14.6,0.0,-7.1,0,0,2338.5
 tile_request_skew_eco,noc_tile,final,-2.6,-2.6,-0.1,0,0,5898
 tile_request_skew_eco_signoff,noc_tile,signoff,-2.9,-2.9,0.0,0,0,5898
+tile_rebuild,noc_tile,final,-2.6,-2.6,-0.1,0,0,5898
+tile_rebuild_signoff,noc_tile,signoff,-2.9,-2.9,0.0,0,0,5898
+cluster_early_views_2,noc_cluster,final,-2.9,-2.9,5.7,0,0,2433.6
+cluster_routed_tile,noc_cluster,detail_place,32.7,,14.6,,,
+cluster_routed_tile,noc_cluster,clock_tree,5.1,0.0,15.0,,,2324.4
+cluster_routed_tile,noc_cluster,global_route,7.9,0.0,15.0,0,,2348.4
+cluster_routed_tile,noc_cluster,detail_route,,,,0,0,2348.4
+cluster_routed_tile,noc_cluster,final,6.4,0.0,6.1,0,0,2348.4
+cluster_routed_tile_signoff,noc_cluster,signoff,6.4,0.0,6.5,0,0,2348.4

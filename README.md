@@ -12,26 +12,34 @@ deficit, credit-based links with ready lines, and token pacing of 16 connections
 The picture is the routed tile of run `tile_request_skew_route` from its GDS: M5 (orange) up and down, and the tile's
 M6 straps (purple) in the tracks between the reserved M6 bands, which stay open for the top.
 
+![Routed noc_cluster](runs/cluster_routed.png)
+
+The routed cluster of run `cluster_routed_tile`, from its merged GDS: the eight copies in one column, with the top's
+west strip (slave, clock spine, configuration bus) on the left.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run or commit |
 |---|---|---|---|
 | Tile placed instances (no taps, endcaps, fill) | about 28,000 | 33,143 routed, 29,521 synthesized, 26,596 logic cells | tile sign-off at `883aa1a` |
-| Top placed instances | about 14,000 | 16,660 after tree and routing | `cluster_first_route` |
+| Top placed instances | about 14,000 | 16,838 after tree and routing | `cluster_routed_tile` |
 | Tile flits per 1000 cycles, peak workload | at least 4000 | 4000 (tile bench), 4000 at the lowest tile (cluster bench) | tile sign-off at `883aa1a`, `27c35eb` |
 | Guarantee shortfall, peak workload | 0 | 0 at both levels | tile sign-off at `883aa1a`, `27c35eb` |
 | Hop leaving the cluster | at most 4 cycles | 4 | cluster bench `aligned`, `27c35eb` |
-| Tile setup at SS, extracted, 5% OCV | 0 | -2.9 ps at one endpoint (listed in `signoff/pending`) | tile sign-off at `883aa1a` |
+| Tile setup at SS, extracted, 5% OCV | 0 | -2.9 ps at one endpoint (listed in `signoff/pending`) | tile sign-off at `883aa1a`, again at `2fc2941` |
+| Cluster setup and hold, both modes, SS, TT and FF | 0 | +6.4 ps setup, +6.5 ps hold | cluster sign-off at `2fc2941` (`cluster_routed_tile`) |
 | Tile hold at SS and FF, both modes | 0 | +0.02 ps | tile sign-off at `883aa1a` |
 | Tile clock insertion delay | under 200 ps | 189.7 ps mean at SS, 126.3 ps at FF | tile sign-off at `883aa1a` |
 | Tile port register skew | 5% of the period (41.65 ps) | 33.2 ps | tile sign-off at `883aa1a` |
 | Tile static IR drop at peak power | 0.3% (tile share) | 0.597% VDD, 0.570% VSS (listed in `signoff/pending`) | tile sign-off at `883aa1a` |
-| Static IR drop at every copy, 1.25 times peak power | 21 mV | 14.09 mV worst copy (tile final with the top after its tree) | `own_ir_scan` |
-| SLVT share of cells | at most 35% | 12.8% tile, 9.0% top | `own_layout_checks` |
+| Static IR drop at every copy, 1.25 times peak power | 21 mV | 14.11 mV worst copy; the top's own cells 22.16 mV on VSS (listed in `signoff/pending`) | `own_checks_final` |
+| SLVT share of cells | at most 35% | 12.8% tile, 8.9% top, 12.6% in all | `own_checks_final` |
 | Tile routing, DRC and LVS | clean | 0 router markers, 0 DRC violations, LVS clean | tile sign-off at `883aa1a` |
+| Cluster routing, DRC and LVS | clean | 0 router markers, 0 DRC violations, LVS traced clean | cluster sign-off at `2fc2941` |
 | Tile square at 52% | 52% | 101.52 um die, 58.9% utilization after routing | tile sign-off at `883aa1a` |
 | Channels between copies | at most 12 um | 11.886 um, pitch 110.976 um | `cluster_depth5_place_5` |
-| Skew between the eight tile clock pins | 10 ps | 22.3 ps at SS on a trial top | `own_layout_checks` |
+| Skew between the eight tile clock pins | 10 ps | 6.2 ps at SS, 5.5 ps at FF | `own_checks_final` |
+| Flat timing of the cluster with every copy's netlist and SPEF | 0 | setup -38.8 ps at SS, hold -2.2 ps at FF (listed in `signoff/pending`) | `own_checks_final` |
 | Mutants caught (26 of 30, 14 of 20 control) | 85%, 70% | tile 100%, 100%; cluster 96.7%, 90% | `6479a9b` |
 | Line and branch coverage of the benches | 90% | tile 100%, 100%; cluster 100%, 100% | `6479a9b` |
 
@@ -47,13 +55,16 @@ Closed: the specification, interface, integration notes, review table and test p
 the two Murphi models (`make model`); both RTL levels at full size with `BUFFER_DEPTH` 5; the tile and cluster
 benches with their mutants and full line and branch coverage; constraints by mode; the tile from synthesis through
 scan, clock tree, routing, a flavour-swap timing ECO, GDS, abstract, three timing models and hand-off SDC
-(`make tile-handoff`); the cluster through scan stitching with lockup latches, clock tree, routing to M7, final database
-and merged GDS; the full sign-off run of the tile; the own checks `make flat-timing`, `layout-figures`, `copy-ir`,
-`scan-shift` and `four-state`, each seen to fail on a bad input in `tests/cases/`.
+(`make tile-handoff`); the cluster on the routed tile's views through scan stitching with lockup latches, clock tree,
+routing to M7, final database and merged GDS (`make cluster-gds`); the full sign-off runs of both levels; the own
+checks `make flat-timing`, `layout-figures`, `copy-ir`, `scan-shift` and `four-state` on the final files of both
+levels, each seen to fail on a bad input in `tests/cases/`.
 
-Open, as `signoff/pending` lists them: the tile's IR drop (0.597% against its 0.3% share) and one setup endpoint at
--2.9 ps. The cluster's full sign-off run and the own checks on the cluster's final files are described in
-`runs/signoff_first_pass.rst` with what they found. The design is not signed off.
+Open, as `signoff/pending` lists them: the tile's IR drop (0.597% against its 0.3% share) and one tile setup
+endpoint at -2.9 ps, which leave the cluster's `levels` check open (every other check of the cluster passes); in the
+own checks, flat timing (setup -38.8 ps, hold -2.2 ps) and the top cells' IR drop (22.16 mV on VSS). Three mutants
+of the cluster survive and still need better tests. `runs/own_checks_final.rst` and `runs/cluster_routed_tile.rst`
+give the figures and causes. The design is not signed off.
 
 ## Use
 

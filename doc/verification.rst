@@ -188,17 +188,26 @@ goals          ``bench_tile_flits_per_kcycle`` at least 4000, ``bench_guarantee_
 =============  ===================================================================================================
 
 The cluster's mutants fall in the top's own modules, because the tile is a hardened block whose modules are mutated
-at the tile level. Three survivors of the cluster draw are left, each for a reason the ports can't show:
+at the tile level. Three survivors of the cluster draw are left. Each changes nothing at the cluster's ports under
+legal stimulus, so the bench, which sees only the ports, can't catch it:
 
 ========================================  =======================================================================
 Survivor                                  Why no test reaches it
 ========================================  =======================================================================
-AHB slave ``error_first_cycle`` stuck 0   It only acts when ``ahb_hready`` is high during the slave's own wait
-                                          state, which AHB-Lite does not allow.
-Configuration bus ``selected`` stuck 1    It changes the write, address and data lines of four tiles only while
-                                          their ``cfg_valid`` is low, which the tiles ignore.
-Crossing ``access_busy`` stage term 0     Every access is issued three times, two cycles apart. Only the cycle
-                                          in which a tile sees it moves, and the interface does not fix that.
+AHB slave ``error_first_cycle`` stuck 0   It changes ``access_pending`` only in the first cycle of an ERROR
+                                          response, and only for a transfer with ``ahb_hready`` high in that
+                                          cycle. AHB-Lite drives ``ahb_hready`` from this slave's own
+                                          ``ahb_hreadyout`` there, which is low. The two-cycle ERROR response
+                                          itself is checked on every access of every run.
+Configuration bus ``selected`` stuck 1    The write data lines of copies 0 to 3 follow every access, including
+                                          those to copies 4 to 7. A tile reads them only with ``cfg_valid``
+                                          high, and the documents set no rule for them while it is low.
+Crossing ``access_busy`` stage term 0     Every access reaches its tile three times, two cycles apart, against
+                                          the rule of at most one access every four cycles at the tile's
+                                          configuration port. A write repeats its value, and a read returns
+                                          the tile's state four cycles later than a single access would. The
+                                          interface does not fix the cycle in which a tile sees an access, and
+                                          the tile's pins are inside the cluster.
 ========================================  =======================================================================
 
 These survivors were first seen at commit ``27c35eb``. The latest runs of ``signoff run signoff/NAME.toml --only

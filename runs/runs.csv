@@ -63,3 +63,6 @@ cluster_routed_tile,noc_cluster,global_route,7.9,0.0,15.0,0,,2348.4
 cluster_routed_tile,noc_cluster,detail_route,,,,0,0,2348.4
 cluster_routed_tile,noc_cluster,final,6.4,0.0,6.1,0,0,2348.4
 cluster_routed_tile_signoff,noc_cluster,signoff,6.4,0.0,6.5,0,0,2348.4
+tile_grid_trial,noc_tile,global_route,-7.0,-10.0,2.0,0,,5898
+tile_grid_trial,noc_tile,final,-1.1,-1.1,-8.7,0,0,5898
+tile_grid_trial_signoff,noc_tile,signoff,-1.1,-1.1,-8.7,,,5898

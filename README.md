@@ -62,10 +62,12 @@ levels, each seen to fail on a bad input in `tests/cases/`.
 
 Open, as `signoff/pending` lists them: the tile's IR drop (0.597% against its 0.3% share) and one tile setup
 endpoint at -2.9 ps, which leave the cluster's `levels` check open (every other check of the cluster passes); in the
-own checks, flat timing (setup -38.8 ps, hold -2.2 ps) and the top cells' IR drop (22.16 mV on VSS). Three mutants
-of the cluster survive (the test plan, section on mutants, gives each one's reason); the third breaks the
-rule of one access every four cycles at a tile's configuration port, which only a probe at the tile's pins would see. `runs/own_checks_final.rst` and `runs/cluster_routed_tile.rst`
-give the figures and causes. The design is not signed off.
+own checks, flat timing (setup -38.8 ps, hold -2.2 ps) and the top cells' IR drop (22.16 mV on VSS). A grid for the
+tile that meets its IR share has been built and signed off for IR and slack apart (`tile_grid_trial`), and is not yet
+in the flow. Three mutants of the cluster survive; the test plan (section Sign-off checks) gives each one's reason, and the
+third breaks the rule of one access every four cycles at a tile's configuration port, which only a probe at the
+tile's pins would see. `runs/own_checks_final.rst` and `runs/cluster_routed_tile.rst` give the figures and causes.
+The design is not signed off.
 
 ## Use
 

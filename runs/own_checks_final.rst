@@ -77,3 +77,6 @@ Not checked
 
 The hold and setup misses of the flat view are not seen by the sign-off run of the cluster, which times the copies
 by their models. Both own failures stand in ``signoff/pending`` under the project's own keys.
+
+The cluster was then built again with a denser M7 grid and new margins (``cluster_grid_margins``), and the own
+checks ran again on its files. That record gives the later figures.

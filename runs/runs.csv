@@ -66,3 +66,8 @@ cluster_routed_tile_signoff,noc_cluster,signoff,6.4,0.0,6.5,0,0,2348.4
 tile_grid_trial,noc_tile,global_route,-7.0,-10.0,2.0,0,,5898
 tile_grid_trial,noc_tile,final,-1.1,-1.1,-8.7,0,0,5898
 tile_grid_trial_signoff,noc_tile,signoff,-1.1,-1.1,-8.7,,,5898
+cluster_grid_margins,noc_cluster,clock_tree,1.6,0.0,5.1,,,2439.5
+cluster_grid_margins,noc_cluster,global_route,-8.2,-10.4,8.0,0,,2469.5
+cluster_grid_margins,noc_cluster,detail_route,,,,0,0,2469.5
+cluster_grid_margins,noc_cluster,final,-9.4,-9.4,7.5,0,0,2469.5
+cluster_grid_margins_signoff,noc_cluster,signoff,-9.4,-9.4,8.0,0,0,2469.5

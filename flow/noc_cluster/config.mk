@@ -29,7 +29,9 @@ export BUMP_PITCH = 50
 export M9_WIDTH = 1.6
 export M8_WIDTH = 1.6
 export M7_WIDTH = 0.544
-export M7_PITCH = 10.8
+# M7 pairs every 5.4 um, so that the 16 um west strip has VSS straps 4.05 and 9.45 um in. At 10.8 um its nearest VSS
+# strap lay 4 to 6 um from a field of long-wire repeaters, whose VSS drop reached 22.16 mV at 1.25 times peak power.
+export M7_PITCH = 5.4
 export BUMP_PAD = 16
 
 # Placement
@@ -43,6 +45,11 @@ export SPINE_STEP = 60
 # Nets longer than this many um get repeaters
 export MAX_WIRE_LENGTH = 60
 
-# Hold margin after the tree, in ps. Extraction after routing moved the copies' clock pins by up to 21 ps against
-# the estimate, and the worst inbound hold path lost 17 ps.
+# Timing margins after the tree, in ps. Extraction after routing moved the copies' clock pins by up to 21 ps against
+# the estimate, and the worst inbound hold path lost 17 ps. Flat timing with each copy's netlist then found the
+# inputs that feed the copies 2.2 ps short of hold and configuration paths into the copies 38.8 ps short of setup,
+# where the tile's models were kinder than its netlist. A hold margin of 25 ps everywhere ran out of buffers
+# (RSZ-0060 after 5,886), so the extra hold goes only to those inputs.
 export HOLD_MARGIN = 15
+export INBOUND_HOLD_MARGIN = 10
+export SETUP_MARGIN = 20

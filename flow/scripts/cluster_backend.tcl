@@ -51,3 +51,14 @@ proc report_top_cells {stage} {
     }
     puts [format "%s: top's own %d cells, %.1f um2" $stage $cells $area]
 }
+
+# Extra hold on the inputs that feed the copies directly, for repair in the flow only
+# The tile's fast model was kinder than its netlist: flat timing found these inputs 2.2 ps short of hold at FF where
+# sign-off, through the model, gave them 6.5 ps. The minimum input delay drops by INBOUND_HOLD_MARGIN ps, so that hold
+# repair adds that much on these paths and nowhere else.
+proc tighten_inbound_hold {} {
+    set ports [get_ports {cross_in_valid* cross_in_flit* cross_in_ready* cross_out_credit*
+                          endpoint_in_valid* endpoint_in_flit* endpoint_in_ready* endpoint_out_credit*}]
+    set_input_delay {*}$::core -min [expr {-$::env(INBOUND_HOLD_MARGIN)}] $ports
+}
+

@@ -247,7 +247,8 @@ report_figures "clock tree"
 report_top_cells "clock tree"
 
 # Setup and hold repair
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+tighten_inbound_hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

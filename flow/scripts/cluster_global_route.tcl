@@ -24,7 +24,8 @@ global_route -end_incremental -congestion_report_file $reports/cluster_congestio
 
 # Setup and hold repair
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+tighten_inbound_hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement

@@ -14,7 +14,7 @@ M6 straps (purple) in the tracks between the reserved M6 bands, which stay open 
 
 ![Routed noc_cluster](runs/cluster_routed.png)
 
-The routed cluster of run `cluster_routed_tile`, from its merged GDS: the eight copies in one column, with the top's
+The routed cluster of run `cluster_grid_margins`, from its merged GDS: the eight copies in one column, with the top's
 west strip (slave, clock spine, configuration bus) on the left.
 
 ## Targets and results
@@ -22,24 +22,24 @@ west strip (slave, clock spine, configuration bus) on the left.
 | Target | Limit | Measured | Run or commit |
 |---|---|---|---|
 | Tile placed instances (no taps, endcaps, fill) | about 28,000 | 33,143 routed, 29,521 synthesized, 26,596 logic cells | tile sign-off at `883aa1a` |
-| Top placed instances | about 14,000 | 16,838 after tree and routing | `cluster_routed_tile` |
+| Top placed instances | about 14,000 | 18,458 after tree, hold repair and routing | `cluster_grid_margins` |
 | Tile flits per 1000 cycles, peak workload | at least 4000 | 4000 (tile bench), 4000 at the lowest tile (cluster bench) | tile sign-off at `883aa1a`, `27c35eb` |
 | Guarantee shortfall, peak workload | 0 | 0 at both levels | tile sign-off at `883aa1a`, `27c35eb` |
 | Hop leaving the cluster | at most 4 cycles | 4 | cluster bench `aligned`, `27c35eb` |
 | Tile setup at SS, extracted, 5% OCV | 0 | -2.9 ps at one endpoint (listed in `signoff/pending`) | tile sign-off at `883aa1a`, again at `2fc2941` |
-| Cluster setup and hold, both modes, SS, TT and FF | 0 | +6.4 ps setup, +6.5 ps hold | cluster sign-off at `2fc2941` (`cluster_routed_tile`) |
+| Cluster setup and hold, both modes, SS, TT and FF | 0 | -9.4 ps setup at one endpoint (listed in `signoff/pending`), +8.0 ps hold | `cluster_grid_margins` |
 | Tile hold at SS and FF, both modes | 0 | +0.02 ps | tile sign-off at `883aa1a` |
 | Tile clock insertion delay | under 200 ps | 189.7 ps mean at SS, 126.3 ps at FF | tile sign-off at `883aa1a` |
 | Tile port register skew | 5% of the period (41.65 ps) | 33.2 ps | tile sign-off at `883aa1a` |
 | Tile static IR drop at peak power | 0.3% (tile share) | 0.597% VDD, 0.570% VSS (listed in `signoff/pending`) | tile sign-off at `883aa1a` |
-| Static IR drop at every copy, 1.25 times peak power | 21 mV | 14.11 mV worst copy; the top's own cells 22.16 mV on VSS (listed in `signoff/pending`) | `own_checks_final` |
-| SLVT share of cells | at most 35% | 12.8% tile, 8.9% top, 12.6% in all | `own_checks_final` |
+| Static IR drop at every copy, 1.25 times peak power | 21 mV | 12.12 mV worst copy, 10.35 mV the top's own cells; tile part over its share (listed in `signoff/pending`) | `cluster_grid_margins` |
+| SLVT share of cells | at most 35% | 12.8% tile, 8.8% top, 12.6% in all | `cluster_grid_margins` |
 | Tile routing, DRC and LVS | clean | 0 router markers, 0 DRC violations, LVS clean | tile sign-off at `883aa1a` |
-| Cluster routing, DRC and LVS | clean | 0 router markers, 0 DRC violations, LVS traced clean | cluster sign-off at `2fc2941` |
+| Cluster routing, DRC and LVS | clean | 0 router markers, 0 DRC violations, LVS traced clean | `cluster_grid_margins` |
 | Tile square at 52% | 52% | 101.52 um die, 58.9% utilization after routing | tile sign-off at `883aa1a` |
 | Channels between copies | at most 12 um | 11.886 um, pitch 110.976 um | `cluster_depth5_place_5` |
-| Skew between the eight tile clock pins | 10 ps | 6.2 ps at SS, 5.5 ps at FF | `own_checks_final` |
-| Flat timing of the cluster with every copy's netlist and SPEF | 0 | setup -38.8 ps at SS, hold -2.2 ps at FF (listed in `signoff/pending`) | `own_checks_final` |
+| Skew between the eight tile clock pins | 10 ps | 5.1 ps at SS, 4.2 ps at FF | `cluster_grid_margins` |
+| Flat timing of the cluster with every copy's netlist and SPEF | 0 | setup -40.1 ps at SS, hold -1.1 ps at FF (listed in `signoff/pending`) | `cluster_grid_margins` |
 | Mutants caught (26 of 30, 14 of 20 control) | 85%, 70% | tile 100%, 100%; cluster 96.7%, 90% | `6479a9b` |
 | Line and branch coverage of the benches | 90% | tile 100%, 100%; cluster 100%, 100% | `6479a9b` |
 
@@ -61,13 +61,14 @@ checks `make flat-timing`, `layout-figures`, `copy-ir`, `scan-shift` and `four-s
 levels, each seen to fail on a bad input in `tests/cases/`.
 
 Open, as `signoff/pending` lists them: the tile's IR drop (0.597% against its 0.3% share) and one tile setup
-endpoint at -2.9 ps, which leave the cluster's `levels` check open (every other check of the cluster passes); in the
-own checks, flat timing (setup -38.8 ps, hold -2.2 ps) and the top cells' IR drop (22.16 mV on VSS). A grid for the
-tile that meets its IR share has been built and signed off for IR and slack apart (`tile_grid_trial`), and is not yet
-in the flow. Three mutants of the cluster survive; the test plan (section Sign-off checks) gives each one's reason, and the
-third breaks the rule of one access every four cycles at a tile's configuration port, which only a probe at the
-tile's pins would see. `runs/own_checks_final.rst` and `runs/cluster_routed_tile.rst` give the figures and causes.
-The design is not signed off.
+endpoint at -2.9 ps, which leave the cluster's `levels` check open; one cluster setup endpoint at -9.4 ps, a
+configuration address into copy 3; in the own checks, flat timing (setup -40.1 ps on the same configuration paths,
+hold -1.1 ps on cross-link inputs) and each copy's tile part of the IR drop. A grid for the tile that meets its IR
+share has been built and signed off for IR and slack apart (`tile_grid_trial`), and is not yet in the flow. Three
+mutants of the cluster survive; the test plan (section Sign-off checks) gives each one's reason. The third breaks
+the rule of one access every four cycles at a tile's configuration port, which only a probe at the tile's pins would
+see. `runs/cluster_grid_margins.rst`, `runs/own_checks_final.rst` and `runs/tile_grid_trial.rst` give the figures
+and causes. The design is not signed off.
 
 ## Use
 

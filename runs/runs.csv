@@ -71,3 +71,6 @@ cluster_grid_margins,noc_cluster,global_route,-8.2,-10.4,8.0,0,,2469.5
 cluster_grid_margins,noc_cluster,detail_route,,,,0,0,2469.5
 cluster_grid_margins,noc_cluster,final,-9.4,-9.4,7.5,0,0,2469.5
 cluster_grid_margins_signoff,noc_cluster,signoff,-9.4,-9.4,8.0,0,0,2469.5
+tile_grid_trial_2,noc_tile,global_route,-2.7,-4.7,1.8,0,,5902
+tile_grid_trial_2,noc_tile,final,0.5,0.0,0.0,0,0,5902
+tile_grid_trial_2_signoff,noc_tile,signoff,0.6,0.0,0.0,0,0,5902

@@ -96,9 +96,41 @@ path, ``scan_in[4]`` into ``g_input[2].u_input.u_be.request[2]`` (SI), at SS, TT
 starts on a request register, whose clock comes late through its own buffer, and the ECO's hold pass only mends paths
 launched by a flop. The scan order should start a chain on an early flop, or the ECO should slow the port's buffers.
 
+Second trial: extra hold on the scan inputs
+------------------------------------------
+
+The hold repair of the tile flow (``repair_hold`` in ``tile_backend.tcl``) then got 10 ps more hold on the scan
+inputs, in the flow alone, by a lower minimum input delay ahead of the repair::
+
+    proc repair_hold {} {
+        # The scan inputs feed the first flop of each chain, which can be a late-clocked request register. They get
+        # 10 ps more hold here, in the flow alone, since the ECO's swaps only mend paths that a flop launches.
+        set_input_delay {*}$::core -min -10 [get_ports scan_in*]
+        ...
+
+The floorplan check (``scripts/check_floorplan.py``) also takes M3 among the grid layers. The work tree rebuilt the
+tile from its clock tree (``make tile-handoff tile-final tile-gds``), and its full sign-off,
+``signoff run signoff/noc_tile.toml`` with the tile's rows taken out of the pending list, ended::
+
+    SIGNOFF PASS noc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+======================  ===================  ===================
+Figure                  Committed grid       Second trial
+======================  ===================  ===================
+IR drop, VDD and VSS    0.597%, 0.570%       0.186%, 0.191%
+Setup at sign-off       -2.9 ps              +0.57 ps
+Hold at sign-off        +0.02 ps             +0.006 ps
+Detailed route          47.6 min, 0          46.6 min, 0
+Cells, cell area        33,143, 5,897.7 um2  33,205, 5,902.0 um2
+Power at the workload   19.38 mW             19.44 mW
+======================  ===================  ===================
+
+The ECO made 2 cells SLVT for setup and 50 launching flops RVT for hold.
+
 Not done
 --------
 
-The trial grid is not in the flow yet, since the cluster of this pass was built on the committed tile. Adopting it
-changes the tile's abstract (35 M6 pin shapes per net instead of 17), so the cluster must be built again. The trial's
-DRC, LVS and the rest of its sign-off were not run.
+Neither trial is in the flow yet, since the cluster of this pass was built and signed off on the committed tile.
+Adopting the grid changes the tile's abstract (35 M6 pin shapes per net instead of 17), so the cluster must then be
+built and signed off again, and the own checks run again. The trials' databases were built in a work tree outside
+the repository and are not kept.

@@ -60,16 +60,15 @@ routing to M7, final database and merged GDS (`make cluster-gds`); the full sign
 checks `make flat-timing`, `layout-figures`, `copy-ir`, `scan-shift` and `four-state` on the final files of both
 levels, each seen to fail on a bad input in `tests/cases/`.
 
-Open, as `signoff/pending` lists them: the tile's IR drop (0.597% against its 0.3% share) and one tile setup
-endpoint at -2.9 ps, which leave the cluster's `levels` check open; one cluster setup endpoint at -9.4 ps, a
-configuration address into copy 3; in the own checks, flat timing (setup -40.1 ps on the same configuration paths,
-hold -1.1 ps on cross-link inputs) and each copy's tile part of the IR drop. A tile with a denser grid and more hold on
-the scan inputs passed its full sign-off in a trial (`tile_grid_trial`), and is not yet in the flow, since the
-cluster must then be built again on it. Three
-mutants of the cluster survive; the test plan (section Sign-off checks) gives each one's reason. The third breaks
-the rule of one access every four cycles at a tile's configuration port, which only a probe at the tile's pins would
-see. `runs/cluster_grid_margins.rst`, `runs/own_checks_final.rst` and `runs/tile_grid_trial.rst` give the figures
-and causes. The design is not signed off.
+Open, as `signoff/pending` lists them: the tile's IR drop (0.597% against its 0.3% share) and one tile setup endpoint
+at -2.9 ps, which leave the cluster's `levels` check open; one cluster setup endpoint at -9.4 ps, a configuration
+address into copy 3; in the own checks, flat timing (setup -40.1 ps on the same configuration paths, hold -1.1 ps on
+cross-link inputs) and each copy's tile part of the IR drop. A tile with a denser grid and more hold on the scan
+inputs passed its full sign-off in a trial (`tile_grid_trial`), and is not yet in the flow, since the cluster must
+then be built again on it. Three mutants of the cluster survive; the test plan (section Sign-off checks) gives each
+one's reason. The third breaks the rule of one access every four cycles at a tile's configuration port, which only a
+probe at the tile's pins would see. `runs/cluster_grid_margins.rst`, `runs/own_checks_final.rst` and
+`runs/tile_grid_trial.rst` give the figures and causes. The design is not signed off.
 
 ## Use
 

@@ -10,7 +10,7 @@ UTILIZATION = 52.0
 # Port buffers and repair may add up to ten points to the starting utilization
 PLACED_UTILIZATION_MAX = 62.0
 ROUTING_LAYERS = ["M2", "M3", "M4", "M5", "M6"]
-GRID_LAYERS = {"M1", "M2", "M5", "M6"}
+GRID_LAYERS = {"M1", "M2", "M3", "M5", "M6"}
 SCAN_CHAINS = 8
 CHANNEL_MAX_UM = 12.0
 BUMP_PITCH_UM = 50.0

@@ -22,7 +22,9 @@ export M6_BAND_WIDTH = 30
 
 # Power grid
 export STRAP_M5_PITCH = 5.4
+export STRAP_M5_WIDTH = 0.216
 export STRAP_M6_WIDTH = 0.288
+export STRAP_M6_PAIRS = 2
 
 # Scan
 export SCAN_CHAINS = 8

@@ -75,6 +75,9 @@ proc report_tree {} {
 # output delay at FF to cover the 8 ps uncertainty and the flop's hold time. At 5 ps more, about 2,000 scan inputs needed
 # a buffer each, so they are repaired to a margin of 2 ps in a second pass.
 proc repair_hold {} {
+    # The scan inputs feed the first flop of each chain, which can be a late-clocked request register. They get
+    # 10 ps more hold here, in the flow alone, since the ECO's swaps only mend paths that a flop launches.
+    set_input_delay {*}$::core -min -10 [get_ports scan_in*]
     set scan_inputs [get_pins -hierarchical */SI]
     set_false_path -hold -to $scan_inputs
     repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_utilization $::env(REPAIR_MAX_UTILIZATION) -verbose

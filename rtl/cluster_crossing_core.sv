@@ -24,7 +24,7 @@ module cluster_crossing_core (
 
   logic request_seen;
   logic [5:0] idle_count;
-  logic [3:0] access_stage;
+  logic [4:0] access_stage;
   logic access_busy;
   logic access_complete;
   logic issue;
@@ -78,17 +78,17 @@ module cluster_crossing_core (
     end
   end
 
-  // Fixed latency: tile port one cycle after issue, read data two cycles later,
-  // then the half register and the read data register
+  // Fixed latency: the half registers one cycle after issue, the tile port one cycle later, read data two cycles
+  // after that, then the half read register and the read data register
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      access_stage <= 4'b0000;
+      access_stage <= 5'b00000;
     end else begin
-      access_stage <= {access_stage[2:0], bus_valid};
+      access_stage <= {access_stage[3:0], bus_valid};
     end
   end
 
-  assign access_complete = access_stage[3];
+  assign access_complete = access_stage[4];
 
   always_ff @(posedge clk) begin
     if (access_complete) begin

@@ -135,9 +135,9 @@ module noc_cluster (
   logic [31:0]                 bus_wdata;
   logic [1:0][31:0]            half_rdata;
   logic [TILES-1:0]            cfg_valid;
-  logic [1:0]                  cfg_write;
-  logic [1:0][9:0]             cfg_addr;
-  logic [1:0][31:0]            cfg_wdata;
+  logic [TILES-1:0]            cfg_write;
+  logic [TILES-1:0][9:0]       cfg_addr;
+  logic [TILES-1:0][31:0]      cfg_wdata;
   logic [TILES-1:0][31:0]      cfg_rdata;
 
   // Scan chains between copies
@@ -232,9 +232,9 @@ module noc_cluster (
       .bus_wdata   (bus_wdata),
       .half_rdata  (half_rdata[h]),
       .cfg_valid   (cfg_valid[4*h +: 4]),
-      .cfg_write   (cfg_write[h]),
-      .cfg_addr    (cfg_addr[h]),
-      .cfg_wdata   (cfg_wdata[h]),
+      .cfg_write   (cfg_write[4*h +: 4]),
+      .cfg_addr    (cfg_addr[4*h +: 4]),
+      .cfg_wdata   (cfg_wdata[4*h +: 4]),
       .cfg_rdata   (cfg_rdata[4*h +: 4])
     );
   end
@@ -322,9 +322,9 @@ module noc_cluster (
       .west_out_credit  (endpoint_out_credit[2*k +: 2]),
       .frame_start      (tile_frame_start[k]),
       .cfg_valid        (cfg_valid[k]),
-      .cfg_write        (cfg_write[k/4]),
-      .cfg_addr         (cfg_addr[k/4]),
-      .cfg_wdata        (cfg_wdata[k/4]),
+      .cfg_write        (cfg_write[k]),
+      .cfg_addr         (cfg_addr[k]),
+      .cfg_wdata        (cfg_wdata[k]),
       .cfg_rdata        (cfg_rdata[k]),
       .tile_row         (tile_row),
       .tile_column      (tile_column),

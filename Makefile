@@ -31,6 +31,7 @@ help:
 	@echo "make scan-shift        scan shift through the tile's 8 chains and the cluster's 9 on the final netlists"
 	@echo "make four-state        four-state reset simulation of both RTL levels and both final netlists"
 	@echo "make own-checks        all five of the above"
+	@echo "make signoff           both levels from a clean checkout to GDS, both sign-off runs and the own checks"
 
 # Function: lock, design, bench, mutants and coverage of each level
 function-tile:
@@ -51,6 +52,25 @@ signoff-tile: tile-final tile-gds
 
 signoff-cluster: cluster-final cluster-gds
 	signoff run signoff/noc_cluster.toml --out $(SIGNOFF_OUT)/noc_cluster
+
+# Sign-off of the whole design from a clean checkout: both levels to GDS, the tile's ECO included, the sign-off run of
+# the tile and then of the cluster, then the own checks. Every step runs, and the target fails at the end unless both
+# runs end in SIGNOFF PASS and every own check passes.
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; \
+	$(MAKE) tile-final tile-gds tile-views || failed="$$failed tile-build"; \
+	signoff run signoff/noc_tile.toml --out $(SIGNOFF_OUT)/noc_tile | tee $(SIGNOFF_OUT)/noc_tile.log; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/noc_tile.log || failed="$$failed noc_tile"; \
+	$(MAKE) cluster-final cluster-gds || failed="$$failed cluster-build"; \
+	signoff run signoff/noc_cluster.toml --out $(SIGNOFF_OUT)/noc_cluster | tee $(SIGNOFF_OUT)/noc_cluster.log; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/noc_cluster.log || failed="$$failed noc_cluster"; \
+	for check in flat-timing scan-shift four-state layout-figures copy-ir; do \
+	    $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: PASS, both levels signed off and every own check passed"
 
 model:
 	$(MAKE) -C model BUILD=$(abspath build/model)

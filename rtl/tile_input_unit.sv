@@ -44,6 +44,7 @@ module tile_input_unit
   (* keep *) logic [ROW_GROUPS-1:0]  group_equal;
   logic                      row_lower;
   logic                      row_higher;
+  logic                      row_equal;
   logic                      column_match;
   logic [PORTS-1:0]          route_request;
   logic [PORT_WIDTH-1:0]     route;
@@ -91,14 +92,17 @@ module tile_input_unit
     end
   end
 
+  // A matching row is taken from the group results directly rather than from the two ordered compares, which
+  // keeps the east and west requests and the route bits off the end of the priority chain.
+  assign row_equal = &group_equal;
   assign column_match = destination_column == tile_column;
 
   assign route_request[NORTH] = row_lower;
   assign route_request[SOUTH] = row_higher;
-  assign route_request[EAST] = ~row_lower & ~row_higher & ~column_match;
-  assign route_request[WEST] = ~row_lower & ~row_higher & column_match;
+  assign route_request[EAST] = row_equal & ~column_match;
+  assign route_request[WEST] = row_equal & column_match;
 
-  assign route = {route_request[EAST] | route_request[WEST], route_request[SOUTH] | route_request[WEST]};
+  assign route = {row_equal, row_higher | route_request[WEST]};
 
   // Acceptance and drops. A flit is ignored while either end's ready is low, which covers the sender's first cycle in
   // reset and the tile's own first cycle after reset. Apart from the valid, ready, channel and connection bits, only

@@ -15,6 +15,7 @@ SIGNOFF_OUT := build/signoff
 help:
 	@echo "make test              CI checks: benches, mutants and coverage of both levels, tile flow to global placement,"
 	@echo "                       early sign-off of both levels, floorplan and scan targets"
+	@echo "make config-review     design review cases of the configuration path (part of make test)"
 	@echo "make model             Murphi models of the link protocol and the tile pipeline (outside CI)"
 	@echo "make tile-place        tile flow through detailed placement"
 	@echo "make tile-report       placed tile timing, paths and picture"
@@ -79,4 +80,9 @@ model:
 .PHONY: own-checks
 own-checks: flat-timing layout-figures copy-ir scan-shift four-state
 
-test: function-tile function-cluster tile-ci early-cluster
+# Cases of the design review of the configuration path, in Icarus
+.PHONY: config-review
+config-review:
+	scripts/run_config_review.sh build/config_review
+
+test: function-tile function-cluster config-review tile-ci early-cluster

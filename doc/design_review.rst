@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements
 and the plan. They worked concrete cases through it and reported only faults they could show. Findings R1 to R17 came
 from that review, and the plan was fixed before the RTL was written. Later work changed the architecture, and the
-changed plan was reviewed the same way. Its cases are S1 to S5, each fixed in the design.
+changed plan was reviewed the same way. Its cases are S1 to S5, each fixed in the design. The later change of the
+configuration path, which gives every copy its own port registers, was reviewed the same way, and its cases are C1
+to C12.
 
 Bench runs are named ``tile:RUN`` or ``cluster:RUN`` after the testbench and its ``+test`` name. ``make model`` runs the
 Murphi models of the link protocol (``link.m``) and of the tile pipeline (``pipeline.m``). Sign-off checks are named by
@@ -183,3 +185,119 @@ they changed the design's rules.
      - Resets, and so the low phase of a ready, last at least three cycles. The cluster's reset synchronizer
        guarantees it for the core reset, and the Integration notes require it of the partners.
      - ``make model`` (``link.m`` and its two-cycle variant, which must fail), ``tile:partner_reset``
+
+Configuration path change
+-------------------------
+
+The change puts a port register stage in the west strip beside each copy. A copy's ``cfg_valid``, ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` come from its own registers, which load only with its own access, and an access
+completes one ``clk`` cycle later than before. We worked the cases below through the changed plan and then ran each of
+them against the cluster RTL. The testbench drives the cluster at its AHB port and watches every copy's configuration
+pins and reset by hierarchical reference. ``scripts/run_config_review.sh`` runs it in Icarus with the file list of
+``design.json`` and prints one ``config-review:CN`` line with PASS or FAIL per case.
+
+All twelve cases passed on the RTL of commit f13af46, in about 70 s. Two mutated copies of the RTL, given to the
+script as a second argument in place of ``rtl/``, made the testbench fail. With bit 0 of each copy's ``cfg_addr``
+inverted, the first read after reset returned the wrong register and the run stopped there. With the copies' reset
+tied inactive, C5, C7, C9 and C11 failed. The figures below come from the passing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - One access at a time at every copy. A bucket word and a slot entry are written and read back, and the
+       identity register is read. Each OKAY transfer must make exactly one access, at its own copy, with its own
+       write, address and data.
+     - none
+     - Held at all eight copies.
+     - ``config-review:C1``
+   * - C2
+     - Twelve back-to-back transfers to one copy (each address phase during the previous data phase), writes and
+       reads of two bucket words, at copies 2, 5 and 7.
+     - none
+     - Held. Every read returned the last value written, and the accesses reached the copy in order.
+     - ``config-review:C2``
+   * - C3
+     - Back-to-back writes to one word of all copies in the order 0, 4, 1, 5, 2, 6, 3, 7, reads that alternate
+       between the halves, and reads and writes alternating between copies 3 and 4 at the boundary of the halves. A
+       stale half read register or copy select would return another copy's value.
+     - none
+     - Held. Every read returned its own copy's value.
+     - ``config-review:C3``
+   * - C4
+     - A read right after a write to the same word, then reads of that word at the copy in the other half, a write
+       to the neighbouring copy in the same half and reads of both, for every copy.
+     - none
+     - Held.
+     - ``config-review:C4``
+   * - C5
+     - ``ahb_hrdata`` after a read, across writes to the same copy, to another copy of the same half and to the other
+       half, idle cycles, two ERROR transfers, a core reset, and a read that ends ERROR while the core is in reset.
+     - none
+     - Held. In every ``fclk`` cycle of the run, ``ahb_hrdata`` changed only in the last cycle of an OKAY read.
+     - ``config-review:C5``
+   * - C6
+     - Transfers with a byte size, an unaligned address or bit 15 set, back-to-back with good writes, reads and an
+       IDLE transfer.
+     - none
+     - Held. Each took the two-cycle ERROR response, made no access at any copy and left its word unwritten.
+     - ``config-review:C6``
+   * - C7
+     - A core reset pulse of 0.3, 2.5 or 10 ns, starting from 1 ns before the address phase of a write or a read to
+       22.5 ns after it in steps of 0.5 ns (96 points). At 12 points a transfer that ended ERROR had already reached
+       its copy, at most four cycles before that copy's reset. In one example a write with the reset 8.0 ns into the
+       access reached copy 3 one cycle before the copy entered reset. So the changed plan's rule that a transfer
+       ending ERROR makes no access does not hold against a core reset.
+     - minor
+     - None in the design. The copy's reset follows and clears what the access wrote, which is the rule of the
+       Interface (an access that ends with ERROR is not performed after the reset). That rule held at every point.
+       No write reached a copy after its reset, every register read back its reset value, and each OKAY transfer made
+       exactly one access before the reset. Two further accesses arrived while their copy was in reset and were
+       ignored.
+     - ``config-review:C7``
+   * - C8
+     - A fabric reset of one or two ``fclk`` edges, starting from 1 ns before the address phase of a write or a read to
+       22.5 ns after it in steps of 0.5 ns (96 points), then reads of the same word at the copy in the other half and
+       at the copy itself.
+     - none
+     - Held. A write reached its copy at most once (38 of 48 crossed), and it read back new exactly when it had
+       crossed. No other write appeared, and no read after the reset returned the data of the access before it.
+     - ``config-review:C8``
+   * - C9
+     - An access in the first ``fclk`` cycle after a fabric reset, after a core reset, and after both together.
+     - none
+     - Held. After the fabric reset the write waited out the hold and ended 73 ``fclk`` cycles after the release.
+       After the core reset the write ended ERROR until the core was ready, with no access for those attempts and one
+       for the OKAY attempt.
+     - ``config-review:C9``
+   * - C10
+     - ``fclk`` stepped against ``clk`` in 48 steps of 17 ps across one ``clk`` period, with a write and two reads at
+       each step.
+     - none
+     - Held. Data was right at every step. 143 accesses took 8 ``fclk`` cycles and one took 9, address phase
+       included, within the eight or nine of the Interface. A run with 400 steps (``+only=C10 +phase_steps=400``)
+       gave 1,189 of 8 and 11 of 9, the 9 only with the ``fclk`` edge up to 7 ps after a ``clk`` edge. RTL
+       simulation models no metastability, so a synchronizer that takes an extra cycle is not covered.
+     - ``config-review:C10``
+   * - C11
+     - Each copy's ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, watched in every ``clk`` cycle, must change only in
+       the cycle in which its own ``cfg_valid`` is high. After a write to copy 2 and accesses at every other copy,
+       copy 2 must still show its own write, where lines shared across a half would show the half's last access.
+     - none
+     - Held outside core resets. Inside a core reset the lines loaded 5 times with an access whose ``cfg_valid`` the
+       copy's reset held low. The copy does not read its lines while ``cfg_valid`` is low.
+     - ``config-review:C11``
+   * - C12
+     - The spacing between accesses at each copy over the whole run, with a burst of 16 back-to-back reads to copy 5.
+     - none
+     - Held. The shortest spacing was 23 cycles, against at least four in the Interface and six in the changed plan.
+     - ``config-review:C12``
+
+These cases do not cover the top's delay from the port registers to the tile pins, which is left to the cluster's
+timing sign-off, nor test mode or a netlist simulation.

@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/backend.mk
 include flow/cluster.mk
+include flow/census.mk
 include flow/checks.mk
 include flow/own_checks.mk
 
@@ -32,6 +33,7 @@ help:
 	@echo "make scan-shift        scan shift through the tile's 8 chains and the cluster's 9 on the final netlists"
 	@echo "make four-state        four-state reset simulation of both RTL levels and both final netlists"
 	@echo "make own-checks        all five of the above"
+	@echo "make cell-census       cells added from placement to the routed database, by class and place, at both levels"
 	@echo "make signoff           both levels from a clean checkout to GDS, both sign-off runs and the own checks"
 
 # Function: lock, design, bench, mutants and coverage of each level

@@ -15,6 +15,10 @@ set_timing_derate -late -net_delay 1.05
 # scan flops and clock gates still get hold repair.
 if {![info exists ::flow_scan_free]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Scan enable changes only between shift cycles of 10 ns, which the shift mode times, so its setup at the
+    # functional period is no real path. Left in, it made placement buffer and clone the 8,000-load net.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drivers and loads

@@ -26,10 +26,6 @@ proc read_backend_constraints {tree_built} {
     set ::clock_tree_built $tree_built
     set ::flow_scan_free 1
     read_sdc $::env(SDC_FILE)
-
-    # Scan enable shifts at 100 MHz and is held low in the functional mode, so its setup at the functional period is
-    # no real path. After the tree, its 8,000 loads made most of the failing endpoints. Its hold check stays.
-    set_false_path -setup -from [get_ports scan_en]
 }
 
 proc open_backend {odb tree_built {parasitics placement}} {

@@ -19,7 +19,9 @@ estimate_parasitics -global_routing
 report_figures "global route"
 
 # Electrical repair
-repair_design
+# Sign-off's extraction gave a 117-load placement buffer net 0.336 ns of slew at FF against the 0.32 ns limit,
+# where the global-route estimate had it within the limit, so the repair keeps 10% clear of the slew and load limits.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

@@ -32,6 +32,7 @@ help:
 	@echo "make copy-ir           IR drop and map of every tile copy at 1.25 times the workload power"
 	@echo "make scan-shift        scan shift through the tile's 8 chains and the cluster's 9 on the final netlists"
 	@echo "make four-state        four-state reset simulation of both RTL levels and both final netlists"
+	@echo "make ir-maps           IR maps of every copy, the worst drawn large, with a table, in build/own_checks_ir/ir_maps"
 	@echo "make own-checks        all five of the above"
 	@echo "make cell-census       cells added from placement to the routed database, by class and place, at both levels"
 	@echo "make signoff           both levels from a clean checkout to GDS, both sign-off runs and the own checks"

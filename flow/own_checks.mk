@@ -7,12 +7,18 @@ POWER_SOURCES := $(CLUSTER_BUILD)/reports/power_sources.toml
 # Extracted parasitics of the routed tile, when its final stage has written them
 TILE_FINAL_SPEF := $(wildcard $(FLOW_ROOT)/build/tile_backend/final/6_final.spef)
 
-.PHONY: copy-ir scan-shift scan-shift-placed four-state four-state-placed
+.PHONY: copy-ir ir-maps scan-shift scan-shift-placed four-state four-state-placed
 
 # Static IR drop of every copy at 1.25 times the workload power, with a map of each
+COPY_IR := python3 scripts/copy_ir.py --tile-odb $(TILE_FINAL_ODB) --cluster-odb $(CLUSTER_FINAL_ODB) \
+	--sources $(POWER_SOURCES) $(if $(TILE_FINAL_SPEF),--tile-spef $(TILE_FINAL_SPEF)) --out $(OWN_CHECKS)/copy_ir
+
 copy-ir: $(TILE_FINAL_ODB) $(CLUSTER_FINAL_ODB) $(POWER_SOURCES)
-	python3 scripts/copy_ir.py --tile-odb $(TILE_FINAL_ODB) --cluster-odb $(CLUSTER_FINAL_ODB) \
-	    --sources $(POWER_SOURCES) $(if $(TILE_FINAL_SPEF),--tile-spef $(TILE_FINAL_SPEF)) --out $(OWN_CHECKS)/copy_ir
+	$(COPY_IR)
+
+# The same analysis, with the worst copy drawn large, the others as thumbnails, and the table of every copy
+ir-maps: $(TILE_FINAL_ODB) $(CLUSTER_FINAL_ODB) $(POWER_SOURCES)
+	$(COPY_IR) --maps $(OWN_CHECKS)/ir_maps
 
 # Scan shift through the tile's 8 chains and the cluster's 9
 scan-shift: $(TILE_FINAL_ODB) $(CLUSTER_FINAL_ODB)

@@ -181,13 +181,15 @@ if {$step eq "cluster_ir"} {
         puts "merged [$copy getName] at [$copy getLocation]"
     }
 
-    # Outlines of the copies, in um, for their maps
+    # Outlines and origins of the copies, in um, for their maps
     set handle [open $out/copies.txt w]
     set dbu [$block getDbUnitsPerMicron]
     foreach copy $copies {
         set box [$copy getBBox]
+        lassign [$copy getLocation] x0 y0
         puts $handle "[$copy getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]\
-            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]\
+            [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]"
         odb::dbInst_destroy $copy
     }
     close $handle

@@ -70,23 +70,38 @@ puts [format "%d register leaves delayed, mean arrival %.1f ps before, %.1f ps a
 # A request register loads the route of a flit that arrives at an empty FIFO, on the input budget, and these are
 # ungated registers that the tree clocks about 12 ps before the mean. At global route the east input's paths into them
 # missed by up to 40 ps, while every path out of them, into the allocator, had 52 ps or more. Their clock pins get a
-# buffer of their own on each leaf net.
+# buffer of their own on each leaf net. The buffer adds about 25 ps, and sign-off keeps registers on port paths within
+# 5% of the period (41.65 ps) of their mean arrival, so a leaf whose latest register already arrives more than 5 ps
+# after that mean keeps its clock.
+set port_mean [mean_clock_arrival clk slow]
+set arrivals [scan_flop_arrivals slow]
 set delayed {}
+set latest {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     if {![string match {*u_input.u_[gb][te].request*} [string map {\\ {}} [$inst getName]]]} continue
-    set clock_pin [$inst findITerm CLK]
-    dict lappend delayed [[$clock_pin getNet] getName] [get_pins [$inst getName]/CLK]
+    set net [[[$inst findITerm CLK] getNet] getName]
+    dict lappend delayed $net [get_pins [$inst getName]/CLK]
+    set arrival [dict get $arrivals $inst]
+    if {![dict exists $latest $net] || $arrival > [dict get $latest $net]} {
+        dict set latest $net $arrival
+    }
 }
 set index 0
+set kept 0
 dict for {net pins} $delayed {
+    if {[dict get $latest $net] > $port_mean + 5.0} {
+        incr kept
+        continue
+    }
     insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_R \
         -buffer_name request_clock_$index -net_name request_clock_net_$index
     incr index
 }
 detailed_placement
 estimate_parasitics -placement
-puts "[llength [concat {*}[dict values $delayed]]] request registers on $index delayed clock nets"
+puts [format "request registers on %d delayed clock nets, %d leaves kept, port mean arrival %.1f ps" $index $kept \
+    $port_mean]
 
 # Scan chains in order of clock arrival, before hold repair
 order_scan_chains $::env(SCAN_CHAINS) 8 slow

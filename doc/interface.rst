@@ -156,8 +156,35 @@ Configuration port
 A tile access is a single cycle with ``cfg_valid`` high. The tile registers the access at the end of that cycle (t) and
 applies a write at the end of cycle t+1, so the written value is in force from cycle t+2. A read returns its data on
 ``cfg_rdata`` in cycle t+2 and holds it until the data of the next read replaces it. ``cfg_rdata`` is 0 from reset until
-the first read. The top issues at most one access
-every four cycles.
+the first read. A tile takes at most one access every four cycles.
+
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` change only at the clock edge that raises ``cfg_valid``. While
+``cfg_valid`` is low they hold the values of the last access, and before the first access their values are undefined.
+The tile reads them only with ``cfg_valid`` high. A core reset that cuts an access off on the configuration bus leaves
+them unchanged, since the port registers do not load in reset.
+
+In the cluster, each copy's four lines come from port registers of its own. The AHB slave raises the request of an
+access at the end of its first data-phase cycle, unless the hold after a fabric reset or the fall of the previous
+acknowledge keeps it waiting. The core side sees the request through a two-flop synchronizer and issues the access in
+the third ``clk`` cycle that starts after that ``fclk`` edge, or in the fourth when the synchronizer resolves late. It
+issues one access at a time, and an access issued in cycle c moves through the top as follows.
+
+=====  =========================================================================================================
+Cycle  Stage
+=====  =========================================================================================================
+c      The crossing issues the access with its copy, write flag, word address and write data.
+c+1    The half registers of the copy's half of the column hold it.
+c+2    The copy's port registers drive it, with ``cfg_valid`` high (cycle t of the tile).
+c+4    The read data is on ``cfg_rdata``, and a write is in force.
+c+5    The half read register holds the read data, and the read data register of the crossing captures it at the
+       end of the cycle.
+c+6    The acknowledge to the fabric side is high.
+=====  =========================================================================================================
+
+The crossing issues nothing while an access is in flight or acknowledged, so a copy sees its accesses at least six
+cycles apart. Each AHB access that ends with OKAY makes exactly one tile access, at the copy and word it addresses, with
+its write flag and, for a write, its data. An access that ends with ERROR because of its address or size, or because the
+core was not ready, makes none. Section Where requests meet gives the outcome when a reset meets an access.
 
 Tile registers
 --------------
@@ -337,9 +364,12 @@ Error bit set and cleared in one cycle                     It stays set.
 AHB access against a core reset                            ERROR if the reset is seen before the acknowledge, else
                                                            OKAY. Which one is not fixed. Either way every tile register
                                                            holds its reset value after the reset, and an access that
-                                                           ends with ERROR is not performed after the reset.
+                                                           ends with ERROR is not performed after the reset. It may
+                                                           reach its copy before the copy's reset, which then clears
+                                                           what it wrote.
 AHB access against a fabric reset                          The access ends with the reset. The core still completes it,
-                                                           so a write that had crossed is performed.
+                                                           so a write that had crossed is performed. It makes one tile
+                                                           access if its request reached the core, else none.
 AHB access in the first cycle after either reset           Accepted. After a fabric reset it waits out the 64-cycle
                                                            hold. After a core reset it ends with ERROR until the core
                                                            is ready, which takes a few cycles of each clock.

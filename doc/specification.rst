@@ -235,6 +235,12 @@ the old data. To avoid this, the slave accepts an access after its release but h
 ``fclk`` cycles have passed, and only then waits for the acknowledge to be low before it raises the request. The hold lasts 192
 ``clk`` cycles, which must be longer than the core side takes to finish an access through the configuration bus.
 
+With the port registers beside each copy, an access completes five cycles after it is issued (Interface, section
+Configuration port). Because of its synchronizer, the core can still issue an access in the third ``clk`` cycle after
+the request has fallen, or in the fourth when the synchronizer resolves late, so the last access of an interrupted
+transfer completes at most nine ``clk`` cycles (7.5 ns) after the fall. The next request rises at least 64 ``fclk``
+cycles after the release, so the hold leaves more than 180 ``clk`` cycles of margin.
+
 
 Sizes and margins
 -----------------
@@ -438,8 +444,10 @@ every port takes the cluster's 3 ns scan budget plus 80 ps, and a lockup latch a
 between copies.
 
 The tile reads its slot table for a configuration read straight from ``cfg_addr``, so its timing model asks about 465 ps
-of setup on that pin. The top meets it by placing the address registers of each half of the column at the middle of
-their four copies, which is more than the 170 ps allowance above and is carried by the top's own timing.
+of setup on that pin. The top therefore drives every copy's ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
+from port registers placed beside that copy, and their clock to output delay and short wire fit the 170 ps allowance.
+The half registers stay at the middle of their four copies. The wire from them to the outer copies, about 240 ps, now
+ends at the port registers, so it is a path of the top alone and never reaches a tile pin.
 
 
 Floorplan and clocking
@@ -472,7 +480,11 @@ The north and south maps are equal along x, so ``south_out_flit[b]`` of one copy
 routes M2 to M6 over M1 rails. A third of the M6 tracks, in evenly spread horizontal bands, are kept free for the top's
 inter-cluster express links and the column clock spine, and the tile's abstract leaves those bands open. Three things
 compete for the rest of the upper layers: those bands, the tile's own straps and the crossbar's 512-bit buses. The tile's
-grid has M1 and M2 rails, M5 straps and M6 straps in the tile's own M6 tracks, and its supply pins are on M6.
+grid has M1 and M2 rails, 0.216 um M5 strap pairs every 5.4 um, a minimum-width M3 pair halfway between them that
+joins the rails of neighbouring rows, and M6 straps in the tile's own M6 tracks: two pairs in every gap between
+reserved bands, and one pair in the strip between the outermost band and the core edge where it fits. The supply pins
+are on M6. The settings are ``STRAP_M5_PITCH``, ``STRAP_M5_WIDTH``, ``STRAP_M6_WIDTH`` and ``STRAP_M6_PAIRS`` of the
+tile's flow configuration, and the floorplan check confirms that no strap or pin lies in a reserved band.
 
 Cluster
 ~~~~~~~
@@ -488,8 +500,15 @@ In run ``cluster_depth5_place`` the cluster measures 125.394 x 892.050 um, a lit
 860 um, because the tile came out at 99.09 um at depth 5. The strips are 16.128 um wide on the west, 10.176 um on the
 east, and 8.064 um at the north and south ends. The channels are 11.886 um, which makes a copy pitch of 110.976 um. The
 top has 14,801 placed instances against the planned 14,000, most of the difference being 1,687 repeaters on nets longer
-than 60 um. Registers that only feed tile pins (straps, ``frame_start``, configuration bus) are placed beside their
-copies, and the strap registers are kept one per copy.
+than 60 um. Registers that only feed tile pins (straps, ``frame_start``, configuration port registers) are placed beside
+their copies, and the strap registers are kept one per copy.
+
+The configuration bus runs along the west strip from the crossing at mid-height. Each half of the column, copies 0 to 3
+and copies 4 to 7, has one set of half registers at the middle of its four copies: a valid bit per copy, shared write,
+address and write data registers, and the number of the copy accessed. Beside each copy a port register stage takes
+the access from the half registers in the next cycle and drives the copy's configuration pins. A copy's port registers
+load only with its own access, so its lines hold their values between accesses and an access to another copy never
+moves them. Read data returns from the copy last accessed through a half read register in each half.
 
 Every copy's origin is at x = 16.128 um. Bumps lie at (50i, 50j) um from the cluster's origin, VDD where i + j is even.
 

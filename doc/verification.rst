@@ -119,15 +119,19 @@ slot counted from ``frame_start``), the cross-link partners, and the column part
        core is ready, and OKAY from then on.
    * - ``ahb_errors``
      - Non-word sizes, unaligned addresses, ``ahb_haddr[15]`` set, IDLE and BUSY transfers.
-     - Two-cycle ERROR for the faulty accesses, zero-wait OKAY for IDLE and BUSY.
+     - Two-cycle ERROR for the faulty accesses, zero-wait OKAY for IDLE and BUSY. Every good access takes 8 or 9
+       ``fclk`` cycles with its address phase (``FIGURE ahb_shortest_access_fclk_cycles`` and ``FIGURE
+       ahb_access_fclk_cycles``).
    * - ``stale_ack``
      - A short fabric reset right after the request of a read is raised, so that the acknowledge comes after the reset
        ends.
      - The next write is performed and the next read returns its own data.
    * - ``frame_start``
-     - A ``frame_start`` pulse in mid-frame.
-     - All eight slot counters take the same phase, seen in the identity registers of two tiles or in the ownership at
-       the ports.
+     - A ``frame_start`` pulse in mid-frame, then six identity reads of copies 0, 3 and 6 each on an idle bus.
+     - All eight slot counters take the same phase, seen in the ownership at the ports. The slot field of each
+       identity read is the counter of the sixth or seventh ``clk`` cycle after the ``fclk`` edge at which the request
+       rose (Interface, section Configuration port), or of the fifth where the two edges meet. An access that reached
+       its copy twice would return a later slot.
    * - ``test_mode``
      - ``test_mode`` held high, so that both reset synchronizers are bypassed. A core reset in mid-traffic and a fabric
        reset with traffic running, each followed by an AHB access in the first cycle after it.
@@ -142,8 +146,11 @@ Reference model
 rules, credits with readies and owed credits, the token buckets, the slot counter and the error bits. It reads the
 scenarios of the directed runs from ``tests/cases/`` and prints the figures they must give: the shortfall of a
 window-breaking table, the flits per frame of aligned tables, the streaming rate against depth and loop, and the reclaim
-order. Those figures are typed into the benches as constants. ``model/check_bench.py`` compares the ``FIGURE`` lines of a
-bench log with the model and exits with an error on a mismatch.
+order. Those figures are typed into the benches as constants. The model sets tables, quanta and rates at once, and it
+prints the cluster's configuration access timing separately (tile port, read data and capture in ``clk`` cycles from
+the crossing's issue, and the spacing of accesses at a copy), with an error if that spacing falls below four cycles.
+``model/check_bench.py`` compares the ``FIGURE`` lines of a bench log with the model and exits with an error on a
+mismatch.
 
 Model checking
 --------------
@@ -188,40 +195,54 @@ goals          ``bench_tile_flits_per_kcycle`` at least 4000, ``bench_guarantee_
 =============  ===================================================================================================
 
 The cluster's mutants fall in the top's own modules, because the tile is a hardened block whose modules are mutated
-at the tile level. Three survivors of the cluster draw are left. Each changes nothing at the cluster's ports under
-legal stimulus, so the bench, which sees only the ports, can't catch it:
+at the tile level. The port registers of the configuration bus changed the cluster's draw. Two survivors of it are
+left. Each changes nothing at the cluster's ports under legal stimulus, so the bench, which sees only the ports, can't
+catch it:
 
-========================================  =======================================================================
-Survivor                                  Why no test reaches it
-========================================  =======================================================================
-AHB slave ``error_first_cycle`` stuck 0   It changes ``access_pending`` only in the first cycle of an ERROR
-                                          response, and only for a transfer with ``ahb_hready`` high in that
-                                          cycle. AHB-Lite drives ``ahb_hready`` from this slave's own
-                                          ``ahb_hreadyout`` there, which is low. The two-cycle ERROR response
-                                          itself is checked on every access of every run.
-Configuration bus ``selected`` stuck 1    The write data lines of copies 0 to 3 follow every access, including
-                                          those to copies 4 to 7. A tile reads them only with ``cfg_valid``
-                                          high, and the documents set no rule for them while it is low.
-Crossing ``access_busy`` stage term 0     Every access reaches its tile three times, two cycles apart, against
-                                          the rule of at most one access every four cycles at the tile's
-                                          configuration port. A write repeats its value, and a read returns
-                                          the tile's state four cycles later than a single access would. The
-                                          interface does not fix the cycle in which a tile sees an access, and
-                                          the tile's pins are inside the cluster.
-========================================  =======================================================================
+=========================================  ======================================================================
+Survivor                                   Why no test reaches it
+=========================================  ======================================================================
+AHB slave ``error_first_cycle`` stuck 0    It changes ``access_pending`` only in the first cycle of an ERROR
+                                           response, and only for a transfer with ``ahb_hready`` high in that
+                                           cycle. AHB-Lite drives ``ahb_hready`` from this slave's own
+                                           ``ahb_hreadyout`` there, which is low. The two-cycle ERROR response
+                                           itself is checked on every access of every run.
+Fabric side request dropped after one      The request is high in every other ``fclk`` cycle while the access
+``fclk`` cycle                             is pending. The acknowledge of the access reaches the fabric side in
+                                           a cycle with the request high, so the transfer ends normally with its
+                                           own data. A later request pulse makes the core repeat the access after
+                                           the transfer has ended, a write with the same value or a read whose
+                                           data no transfer returns. The repeat reaches the copy about twelve
+                                           ``clk`` cycles after the first access and ahead of the next
+                                           transfer's access, so it changes no register and no read data.
+=========================================  ======================================================================
 
-These survivors were first seen at commit ``27c35eb``. The latest runs of ``signoff run signoff/NAME.toml --only
-lock,design,bench,mutants`` gave these figures:
+The first survivor was first seen at commit ``27c35eb``, the second with the port registers. The second shows only at
+the copies' configuration pins (one tile access per transfer), which the bench does not watch. The sign-off command
+runs the bench unchanged on the mutated design, which it writes out with other instance names, and its design check
+rejects a bench that reaches inside the design. The testbench of the configuration review (``make config-review``,
+Design review, section Configuration path change) watches those pins by hierarchical reference, but the mutants check
+does not run it. An earlier draw, before the port registers stopped loading in reset, also left an inverted bit 24 of
+the write data of copies 0 to 3 (no tile field uses that bit) and copy 5's address register loading in every cycle
+(seen only on its ``cfg_addr`` pins while ``cfg_valid`` is low).
+
+The earlier survivor in which the crossing's ``access_busy`` loses its stage term, so that every access reaches its copy
+several times, was drawn again. The identity reads of the ``frame_start`` run now catch it, because the read data comes
+from a repeat and its slot field is several cycles late.
+
+The latest mutants checks (``signoff run signoff/NAME.toml --only lock,design,bench,mutants``, at the cluster with
+``coverage`` as well) gave these figures:
 
 =======  ====================  ====================  ================================  ==========
 Level    Mutants caught        Control mutants       Measured at                       Wall time
 =======  ====================  ====================  ================================  ==========
-tile     30 of 30              20 of 20              ``6479a9b``                       213 s
-cluster  29 of 30              18 of 20              ``6479a9b``                       330 s
+tile     30 of 30              20 of 20              ``c46b77f``                       90 s
+cluster  29 of 30              19 of 20              ``pending``                       159 s
 =======  ====================  ====================  ================================  ==========
 
-The cluster's three misses are the survivors above. In the tile draw the command set aside one mutant by its own
-rule, an inverted scan enable of an entry clock gate that shows only in scan mode, and drew another in its place.
+The cluster's two misses are the survivors above, and three more control mutants were proved to change no output and
+replaced. In the tile draw the command set aside one mutant by its own rule, an inverted scan enable of an entry clock
+gate that shows only in scan mode, and drew another in its place.
 
 Coverage is measured with ``signoff run signoff/NAME.toml --only coverage`` over every run of the level's bench. The
 cluster bench also runs the tile's modules, so they count at both levels.
@@ -229,13 +250,13 @@ cluster bench also runs the tile's modules, so they count at both levels.
 =======  ===================  ===================  ================================  ==========
 Level    Lines                Branches             Measured at                       Wall time
 =======  ===================  ===================  ================================  ==========
-tile     100% (278 of 278)    100% (119 of 119)    ``6479a9b``                       84 s
-cluster  100% (415 of 415)    100% (168 of 168)    ``6479a9b``                       200 s
+tile     100% (278 of 278)    100% (119 of 119)    ``c46b77f``                       52 s
+cluster  100% (426 of 426)    100% (172 of 172)    ``pending``                       151 s
 =======  ===================  ===================  ================================  ==========
 
-Each wall time is for the whole check with two cores (``-j 2``) on a machine that other jobs were loading, and most of
-it goes to Verilator's build with coverage. Under a lighter load and before the ``test_mode`` and ``refused_flits`` runs
-were added, the same checks took 68 s and 137 s.
+Each wall time is for the whole check on a machine that other jobs were loading, and most of it goes to Verilator's
+build with coverage. Under a
+lighter load and before the ``test_mode`` and ``refused_flits`` runs were added, the same checks took 68 s and 137 s.
 
 Before the ``test_mode`` run the cluster missed one branch (99.4%), the test mode arm of the output multiplexer in
 ``reset_synchronizer``, because every other run holds ``test_mode`` low. The tile had no gap, and no line or branch is
@@ -276,6 +297,10 @@ What is not covered
 
 - The endpoint bridges, the cross-link partners and the other clusters are modelled by the cluster bench. Only one
   cluster is simulated, so alignment across clusters is checked against the bench's own partners.
+- The cluster bench sees only the cluster's ports. It checks the rules of the copies' configuration pins (at most one
+  access every four cycles, lines that hold while ``cfg_valid`` is low, one tile access for each AHB access) only where
+  they change what the ports show, for the reason given with the mutant survivors above. ``make config-review`` checks
+  them at the pins on the RTL.
 - Metastability is not simulated. The benches run two-state, and the synchronizers are held to their schemes
   structurally by the crossings check.
 - The benches run at the package's ``BUFFER_DEPTH``. The tile bench and the reference model carry their expected

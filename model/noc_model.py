@@ -498,6 +498,36 @@ def tables_of(case):
     return tables
 
 
+# Tables, quanta and rates are set at once here. In the cluster they arrive over the configuration bus: an access
+# issued by the crossing in clk cycle c passes the half registers in c+1 and the copy's port registers in c+2, with
+# cfg_valid high. The tile returns read data and has the write in force two cycles later, and the half read register
+# passes the data to the crossing, which captures it at the end of c+5 and issues nothing before c+6.
+TILE_CONFIG_LATENCY = 2
+TILE_CONFIG_SPACING = 4
+HALF_REGISTER_STAGES = 1
+PORT_REGISTER_STAGES = 1
+HALF_READ_STAGES = 1
+
+
+def cluster_access(issue):
+    """Cycles of a cluster configuration access issued in clk cycle issue."""
+    port = issue + HALF_REGISTER_STAGES + PORT_REGISTER_STAGES
+    read_data = port + TILE_CONFIG_LATENCY
+    return {"port": port, "in_force": port + TILE_CONFIG_LATENCY, "read_data": read_data,
+            "captured": read_data + HALF_READ_STAGES}
+
+
+def predict_cluster_config():
+    first = cluster_access(0)
+    spacing = cluster_access(first["captured"] + 1)["port"] - first["port"]
+    figures = {"config_port_cycle": first["port"], "config_read_data_cycle": first["read_data"],
+               "config_captured_cycle": first["captured"], "config_port_spacing_cycles": spacing}
+    notes = []
+    if spacing < TILE_CONFIG_SPACING:
+        notes.append(f"accesses reach a copy {spacing} cycles apart, against one every {TILE_CONFIG_SPACING}")
+    return figures, notes
+
+
 def configure_with(tables, quanta=None, buckets=None):
     def configure(tile):
         tile.tables = [row[:] for row in tables]
@@ -814,6 +844,14 @@ def main():
             for note in notes:
                 print(f"NOTE {note}")
                 status = 1
+    if not args.cases:
+        figures, notes = predict_cluster_config()
+        print("RUN cluster configuration access, in clk cycles from the issue")
+        for name, value in figures.items():
+            print(f"FIGURE {name} {value}")
+        for note in notes:
+            print(f"NOTE {note}")
+            status = 1
     return status
 
 

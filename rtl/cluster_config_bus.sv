@@ -1,9 +1,9 @@
 // Configuration bus stage for one half of the column (four tiles)
 //
 // The half registers take an access from the crossing, and a port register stage beside each copy takes it from
-// them. A copy's port registers change only in the cycle after its own access is selected, so a copy's write, address
-// and write data lines hold their values while its cfg_valid is low. The port stage keeps the wire from the half
-// registers, which sit between the four copies, out of the tile's input budget.
+// them. A copy's port registers change only in the cycle after its own access is selected, and not in reset, so a
+// copy's write, address and write data lines hold their values while its cfg_valid is low. The port stage keeps the
+// wire from the half registers, which sit between the four copies, out of the tile's input budget.
 module cluster_config_bus #(
   parameter bit HALF = 1'b0
 ) (
@@ -64,7 +64,7 @@ module cluster_config_bus #(
 
   for (genvar j = 0; j < 4; j++) begin : g_port
     always_ff @(posedge clk) begin
-      if (half_valid[j]) begin
+      if (half_valid[j] && reset_n) begin
         cfg_write[j] <= half_write;
         cfg_addr[j] <= half_address;
         cfg_wdata[j] <= half_wdata;

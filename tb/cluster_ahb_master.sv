@@ -36,6 +36,7 @@ module cluster_ahb_master
   int unsigned  issued;
   int unsigned  completed;
   int           longest_okay;
+  int           shortest_okay;
   logic         read_held;
   logic [31:0]  read_data_held;
   int unsigned  read_held_since;
@@ -59,6 +60,7 @@ module cluster_ahb_master
     issued = 0;
     completed = 0;
     longest_okay = 0;
+    shortest_okay = HANG_CYCLES;
     read_held = 1'b0;
     read_data_held = '0;
     read_held_since = 0;
@@ -103,6 +105,8 @@ module cluster_ahb_master
                      data_command.expect_data & data_command.expect_mask));
     if (resp == RESP_OKAY && is_transfer(data_command) && data_cycles > longest_okay)
       longest_okay = data_cycles;
+    if (resp == RESP_OKAY && is_transfer(data_command) && data_cycles < shortest_okay)
+      shortest_okay = data_cycles;
   endtask
 
   always @(posedge fclk) begin
@@ -225,8 +229,13 @@ module cluster_ahb_master
     return longest_okay;
   endfunction
 
-  function automatic void clear_longest();
+  function automatic int shortest_access();
+    return shortest_okay;
+  endfunction
+
+  function automatic void clear_access_lengths();
     longest_okay = 0;
+    shortest_okay = HANG_CYCLES;
   endfunction
 
 endmodule

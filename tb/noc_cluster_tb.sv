@@ -344,6 +344,9 @@ module noc_cluster_tb;
   int unsigned  sink_count_end;
   int           sink_count [LINKS];
 
+  // clk cycle at recent fclk edges, by the AHB master's fclk count
+  int unsigned  cycle_at_fclk [64];
+
   initial begin
     cycle = 0;
     core_reset_edges = 0;
@@ -893,6 +896,9 @@ module noc_cluster_tb;
   always @(negedge core_rst_n)
     release_pending = 1'b0;
 
+  always @(posedge fclk)
+    cycle_at_fclk[u_ahb.fclk_cycle % 64] = cycle;
+
   always @(posedge clk) begin : link_engine
     if (!core_rst_n)
       core_reset_edges++;
@@ -1228,6 +1234,42 @@ module noc_cluster_tb;
       if (phase >= 0 && phase != LAST_CYCLE && !ahb_data_phase && !ahb_address_phase && u_ahb.completed == u_ahb.issued)
         return;
     end
+  endtask
+
+  // An identity read on an idle bus returns the slot counter of the cycle after the copy took the read. The slave
+  // raises the request at the end of the first data-phase cycle, and the copy takes the access in the fifth or sixth
+  // clk cycle that starts after that fclk edge. An fclk edge that meets a clk edge may be counted in either cycle,
+  // which adds one earlier cycle to the window.
+  task automatic check_slot_reads(input int copy, input int reads);
+    ahb_result_t result;
+    logic [31:0] identity;
+    int unsigned request_cycle;
+    int          slot;
+    int          late_counts [3];
+    logic        seen;
+    identity = 32'(DEPTH) << 12 | 32'(column) << 8 | 32'(row + copy);
+    late_counts = '{0, 0, 0};
+    for (int read = 0; read < reads; read++) begin
+      ahb_sync();
+      wait_fabric_cycles(6 + read);
+      #(0.29 * read);
+      u_ahb.transfer(command(1'b0, tile_address(copy, IDENTITY_WORD), '0), result);
+      request_cycle = cycle_at_fclk[(result.end_cycle - result.wait_cycles + 1) % 64];
+      slot = int'(result.rdata[20:16]);
+      seen = 1'b0;
+      for (int late = 5; late <= 7; late++)
+        if (!seen && slot == slot_at(request_cycle + late)) begin
+          seen = 1'b1;
+          late_counts[late - 5]++;
+        end
+      if (result.resp != RESP_OKAY || (result.rdata & 32'hFFE0_FFFF) != identity)
+        fail($sformatf("copy %0d identity reads 0x%08h", copy, result.rdata));
+      if (!seen)
+        fail($sformatf("copy %0d identity read with the request in cycle %0d returned slot %0d, expected %0d to %0d",
+                       copy, request_cycle, slot, slot_at(request_cycle + 5), slot_at(request_cycle + 7)));
+    end
+    $display("copy %0d identity reads: slot of the 5th, 6th and 7th cycle after the request %0d, %0d and %0d times",
+             copy, late_counts[0], late_counts[1], late_counts[2]);
   endtask
 
   // Runs
@@ -1820,7 +1862,7 @@ module noc_cluster_tb;
     write_register(4, quantum_word(1, 2), 32'h15);
     check_register(4, quantum_word(1, 2), 32'h15);
     ahb_sync();
-    u_ahb.clear_longest();
+    u_ahb.clear_access_lengths();
 
     // back to back: each error between good accesses
     for (int size = 0; size < 8; size++) begin
@@ -1903,8 +1945,10 @@ module noc_cluster_tb;
     u_ahb.issue(access);
     ahb_sync();
     $display("FIGURE ahb_access_fclk_cycles %0d", u_ahb.longest_access() + 1);
-    if (u_ahb.longest_access() + 1 > 9)
-      fail($sformatf("an AHB access took %0d fclk cycles with its address phase", u_ahb.longest_access() + 1));
+    $display("FIGURE ahb_shortest_access_fclk_cycles %0d", u_ahb.shortest_access() + 1);
+    if (u_ahb.longest_access() + 1 > 9 || u_ahb.shortest_access() + 1 < 8)
+      fail($sformatf("AHB accesses took %0d to %0d fclk cycles with their address phase, expected 8 or 9",
+                     u_ahb.shortest_access() + 1, u_ahb.longest_access() + 1));
 
     // pacing: of the buckets of copy 4 only connection 0 fills, at a quarter flit per cycle
     for (int connection = 0; connection < CONNECTIONS; connection++) begin
@@ -2056,6 +2100,8 @@ module noc_cluster_tb;
     end
     $display("FIGURE frame_start_pulses %0d", frame_zeros.size());
     check_error_registers();
+    for (int copy = 0; copy < COPIES; copy += 3)
+      check_slot_reads(copy, 6);
 
     // A pulse that reaches the tiles before their last reset cycle is lost, as is one at the port in the cycle of the
     // release. One in the last reset cycle gives the same phase, and one in the first cycle out of reset restarts the

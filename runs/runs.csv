@@ -74,3 +74,10 @@ cluster_grid_margins_signoff,noc_cluster,signoff,-9.4,-9.4,8.0,0,0,2469.5
 tile_grid_trial_2,noc_tile,global_route,-2.7,-4.7,1.8,0,,5902
 tile_grid_trial_2,noc_tile,final,0.5,0.0,0.0,0,0,5902
 tile_grid_trial_2_signoff,noc_tile,signoff,0.6,0.0,0.0,0,0,5902
+tile_closure_1,noc_tile,global_route,0.2,0.0,2.0,0,,5921.8
+tile_closure_1,noc_tile,final,10.9,0.0,0.0,0,0,5921.8
+tile_closure_1_signoff,noc_tile,signoff,10.9,0.0,0.0,0,0,5921.8
+tile_closure_2,noc_tile,clock_tree,5.1,0.0,-0.3,,,5926.5
+tile_closure_2,noc_tile,global_route,4.2,0.0,2.0,0,,5948.0
+tile_closure_2,noc_tile,final,2.4,0.0,0.1,0,0,5948.0
+tile_closure_2_signoff,noc_tile,signoff,2.4,0.0,0.1,0,0,5948.0

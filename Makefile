@@ -17,6 +17,7 @@ help:
 	@echo "make test              CI checks: benches, mutants and coverage of both levels, tile flow to global placement,"
 	@echo "                       early sign-off of both levels, floorplan and scan targets"
 	@echo "make config-review     design review cases of the configuration path (part of make test)"
+	@echo "make copy-port-monitor configuration port rules at every copy over the cluster bench runs (part of make test)"
 	@echo "make model             Murphi models of the link protocol and the tile pipeline (outside CI)"
 	@echo "make tile-place        tile flow through detailed placement"
 	@echo "make tile-report       placed tile timing, paths and picture"
@@ -88,4 +89,9 @@ own-checks: flat-timing layout-figures copy-ir scan-shift four-state
 config-review:
 	scripts/run_config_review.sh build/config_review
 
-test: function-tile function-cluster config-review tile-ci early-cluster
+# Configuration port monitor bound to every copy, over every cluster bench run
+.PHONY: copy-port-monitor
+copy-port-monitor:
+	scripts/run_copy_port_monitor.sh build/copy_port_monitor
+
+test: function-tile function-cluster config-review copy-port-monitor tile-ci early-cluster

@@ -218,13 +218,13 @@ Fabric side request dropped after one      The request is high in every other ``
 =========================================  ======================================================================
 
 The first survivor was first seen at commit ``27c35eb``, the second with the port registers. The second shows only at
-the copies' configuration pins (one tile access per transfer), which the bench does not watch. The sign-off command
-runs the bench unchanged on the mutated design, which it writes out with other instance names, and its design check
-rejects a bench that reaches inside the design. The testbench of the configuration review (``make config-review``,
-Design review, section Configuration path change) watches those pins by hierarchical reference, but the mutants check
-does not run it. An earlier draw, before the port registers stopped loading in reset, also left an inverted bit 24 of
-the write data of copies 0 to 3 (no tile field uses that bit) and copy 5's address register loading in every cycle
-(seen only on its ``cfg_addr`` pins while ``cfg_valid`` is low).
+the copies' configuration pins (one tile access per transfer). The sign-off command runs the bench unchanged on the
+mutated design, which it writes out with other instance names, and its design check rejects a bench that reaches
+inside the design, so the bench itself watches only the cluster's ports. The configuration port monitor (section
+Configuration port monitor), bound to every copy over the same bench runs, fails on this mutant in all ten runs, but the
+mutants check does not run it. An earlier draw, before the port registers stopped loading in reset, also left an
+inverted bit 24 of the write data of copies 0 to 3 (no tile field uses that bit) and copy 5's address register loading
+in every cycle (seen only on its ``cfg_addr`` pins while ``cfg_valid`` is low). The monitor catches both.
 
 The earlier survivor in which the crossing's ``access_busy`` loses its stage term, so that every access reaches its copy
 several times, was drawn again. The identity reads of the ``frame_start`` run now catch it, because the read data comes
@@ -291,6 +291,109 @@ Our own scripts cover what the command does not measure:
 - ``scripts/check_floorplan.py``, which holds the placed design and the flow's settings to the floorplan and scan
   targets (utilization, keep-outs, pin sides, reserved M6 bands, copy orientation, chains, routing layers),
 - the share of SLVT cells.
+
+Configuration port monitor
+--------------------------
+
+The second survivor above and the two of the earlier draw show only at the copies' configuration pins. A monitor that
+we bind into the design, in a build of the cluster bench of our own, catches all three. ``tb/checks/cluster_copy_port_monitor_bind.sv`` binds
+``cluster_copy_port_monitor`` into every ``noc_tile`` instance and ``cluster_ahb_transfer_monitor`` into
+``noc_cluster``. Both connect to ports only. The first sees a copy's ``cfg_*`` pins, ``rst_n`` and ``tile_row``, and the
+second sees the cluster's AHB port, ``fabric_rst_n`` and ``cluster_row``. A copy is known by its row, since copy k has
+row ``cluster_row`` + k. The bench files and ``design.json`` are unchanged, so the sign-off runs never see the monitor
+and the bench stays free of references into the design.
+
+The monitor checks the rules of the Interface, section Configuration port, at every copy from the copy's first reset
+on. A tile access is ``cfg_valid`` high at a ``clk`` edge at which the copy is out of reset.
+
+=======================  ===========================================================================================
+Rule                     Check
+=======================  ===========================================================================================
+Spacing                  At most one access every four ``clk`` cycles.
+Held lines               ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` change only at the edge that raises
+                         ``cfg_valid``. There is no exception for reset, because the port registers do not load in
+                         reset.
+One access per transfer  An AHB transfer that ends with OKAY makes exactly one access, at the copy and word that it
+                         addresses, with its write flag and, for a write, the ``ahb_hwdata`` of its first data-phase
+                         cycle. One that ends with ERROR makes none, unless the copy is reset after the access (a core
+                         reset that meets the access). One that a fabric reset aborts makes one or none, no later than
+                         20 ns after the reset. An access that answers no open transfer is an error.
+=======================  ===========================================================================================
+
+``make copy-port-monitor`` runs ``scripts/run_copy_port_monitor.sh build/copy_port_monitor``, and ``make test``
+includes it. The script builds the bench in Verilator from the files that ``design.json`` names, with the kit clock
+gate's model and the two monitor files, and runs every ``+test`` of the bench one after the other. A run passes when
+the bench prints ``BENCH PASS`` and the monitor reports eight copies, at least one access and OKAY transfer, and no
+error. A missing tool or source, a failed build, a run that ends without both result lines, and a run over the bench's
+25 s limit all fail the script. A second argument stands in for ``rtl/``, which is how a mutated copy is run. The whole
+script takes about 100 s, of which 82 s is the build. The C++ is compiled without optimization, because the bench's
+test process becomes one very large function that takes several minutes to compile at ``-O1``.
+
+At ``013cc13`` every run passed, with these counts over the eight copies:
+
+==================  ========  ====  ==============================  ==============================
+Run                 Accesses  OKAY  ERROR (taken before the reset)  Aborted by a fabric reset
+                                                                    (taken)
+==================  ========  ====  ==============================  ==============================
+``workload``        520       520   0                               0
+``aligned``         60        60    0                               0
+``core_reset``      16        16    0                               0
+``fabric_reset``    336       333   0                               4 (3)
+``core_reset_ahb``  169       164   130 (5)                         0
+``first_access``    144       144   6                               0
+``ahb_errors``      98        98    12                              0
+``stale_ack``       191       185   0                               7 (6)
+``frame_start``     74        74    12                              0
+``test_mode``       21        21    3                               0
+==================  ========  ====  ==============================  ==============================
+
+We ran the script on edited copies of the RTL, each with one line changed. It failed on every one, and the monitor
+reported errors in the runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 44
+
+   * - Edit
+     - Runs the monitor fails
+     - Runs the bench fails
+     - First monitor error
+   * - Crossing's ``access_busy`` without its stage term
+     - 10 of 10
+     - 1
+     - Two accesses at copy 0 two cycles apart
+   * - Configuration bus ``selected`` stuck at 1
+     - 10 of 10
+     - 5
+     - A read of copy 0 with no transfer
+   * - Port registers loading on any access to their half
+     - 10 of 10
+     - 0
+     - Copy 1's lines change with ``cfg_valid`` low
+   * - Port registers loading in reset (the RTL before the present one)
+     - 1 of 10
+     - 0
+     - Copy 2's lines change in a core reset (``core_reset_ahb``)
+   * - Crossing's ``core_ready`` without the 32-cycle idle count
+     - 1 of 10
+     - 1
+     - A write that ends with ERROR reached copy 0 with no reset after it (``core_reset_ahb``)
+   * - Earlier survivor: bit 24 of the write data inverted at copies 0 to 3
+     - 8 of 10
+     - 0
+     - Copy 0 takes 0x01000007 for a write of 0x00000007
+   * - Earlier survivor: copy 5's port registers loading in every cycle
+     - 10 of 10
+     - 0
+     - Copy 5's lines change with ``cfg_valid`` low
+   * - Survivor: fabric side request dropped after one ``fclk`` cycle
+     - 10 of 10
+     - 0
+     - A repeated write at copy 0 with no transfer
+
+The ``core_reset`` and ``fabric_reset`` runs write no register of copies 0 to 3, so they miss the bit 24 edit. Only
+``core_reset_ahb`` has a core reset arrive while an access sits in the half registers, so only it catches the loads in
+reset.
 
 What is not covered
 -------------------

@@ -92,6 +92,12 @@ $(eval $(call backend_view,fast,BC))
 .PHONY: tile-views
 tile-views: $(addprefix $(BACKEND_VIEWS)/,noc_tile.lef noc_tile_slow.lib noc_tile_typical.lib noc_tile_fast.lib)
 
+# The timing models pin by pin against the tile's netlist with sign-off's parasitics and OCV, under the slews and
+# loads that the top's sign-off gives the copies. It needs both sign-off folders and fails where a model is kinder.
+.PHONY: view-accuracy
+view-accuracy:
+	python3 $(FLOW_SCRIPTS)/view_accuracy.py --views $(BACKEND_VIEWS) --out $(BACKEND_BUILD)/view_accuracy
+
 # Picture of the routed tile
 $(BACKEND_BUILD)/reports/tile_routed.png: $(BACKEND_FINAL)/6_final.gds $(FLOW_SCRIPTS)/tile_routed_image.py
 	@mkdir -p $(@D)

@@ -108,6 +108,8 @@ if {[info exists ::flow_scan_free]} {
     set_multicycle_path -setup 12 -from [get_ports scan_en]
     # Hold stays at the launch edge
     set_multicycle_path -hold 11 -from [get_ports scan_en]
+    # The same bound into the fclk flops, which the one-period bound between the clocks below would otherwise set
+    set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks fclk]
 }
 
 # Resets

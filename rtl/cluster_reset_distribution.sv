@@ -9,6 +9,7 @@ module cluster_reset_distribution (
   input  logic       test_mode,
   input  logic       frame_start,
   output logic [7:0] tile_reset_n,
+  output logic [7:0] link_reset_n,
   output logic [7:0] tile_frame_start,
   output logic       config_reset_n,
   output logic       fabric_reset_n
@@ -75,6 +76,13 @@ module cluster_reset_distribution (
     (* keep *)
     always_ff @(posedge clk) begin
       tile_reset_n[k] <= half_reset_n[k / 4];
+    end
+
+    // The link registers of each copy get their own reset register, so that the tile's copy only feeds the tile's
+    // pin and stands beside it. The tile's reset tree takes about 275 ps of setup at its pin.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      link_reset_n[k] <= half_reset_n[k / 4];
     end
 
     (* keep *)

@@ -111,6 +111,7 @@ module noc_cluster (
 
   // Resets and frame alignment
   logic [TILES-1:0]            tile_reset_n;
+  logic [TILES-1:0]            link_reset_n;
   logic [TILES-1:0]            tile_frame_start;
   logic                        config_reset_n;
   logic                        fabric_reset_n;
@@ -152,6 +153,7 @@ module noc_cluster (
     .test_mode        (test_mode),
     .frame_start      (frame_start),
     .tile_reset_n     (tile_reset_n),
+    .link_reset_n     (link_reset_n),
     .tile_frame_start (tile_frame_start),
     .config_reset_n   (config_reset_n),
     .fabric_reset_n   (fabric_reset_n)
@@ -255,7 +257,7 @@ module noc_cluster (
     .DATA_WIDTH    (144)
   ) u_north_register (
     .clk         (clk),
-    .reset_n     (tile_reset_n[0]),
+    .reset_n     (link_reset_n[0]),
     .control_in  ({northward_valid[0], northward_ready[0], southward_credit[0]}),
     .data_in     (northward_flit[0]),
     .control_out ({col_north_out_valid, col_north_out_ready, col_north_in_credit}),
@@ -267,7 +269,7 @@ module noc_cluster (
     .DATA_WIDTH    (144)
   ) u_south_register (
     .clk         (clk),
-    .reset_n     (tile_reset_n[TILES-1]),
+    .reset_n     (link_reset_n[TILES-1]),
     .control_in  ({southward_valid[TILES], southward_ready[TILES], northward_credit[TILES]}),
     .data_in     (southward_flit[TILES]),
     .control_out ({col_south_out_valid, col_south_out_ready, col_south_in_credit}),
@@ -342,7 +344,7 @@ module noc_cluster (
       .DATA_WIDTH    (144)
     ) u_cross_register (
       .clk         (clk),
-      .reset_n     (tile_reset_n[k]),
+      .reset_n     (link_reset_n[k]),
       .control_in  ({east_out_valid[k], east_out_ready[k], east_in_credit[k]}),
       .data_in     (east_out_flit[k]),
       .control_out ({cross_out_valid[k], cross_out_ready[k], cross_in_credit[2*k +: 2]}),
@@ -355,7 +357,7 @@ module noc_cluster (
       .DATA_WIDTH    (144)
     ) u_endpoint_register (
       .clk         (clk),
-      .reset_n     (tile_reset_n[k]),
+      .reset_n     (link_reset_n[k]),
       .control_in  ({west_out_valid[k], west_out_ready[k], west_in_credit[k], west_in_token[k]}),
       .data_in     (west_out_flit[k]),
       .control_out ({endpoint_out_valid[k], endpoint_out_ready[k], endpoint_in_credit[2*k +: 2], endpoint_in_token[5*k +: 5]}),

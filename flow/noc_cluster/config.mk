@@ -48,8 +48,9 @@ export MAX_WIRE_LENGTH = 60
 # Timing margins after the tree, in ps. Extraction after routing moved the copies' clock pins by up to 21 ps against
 # the estimate, and the worst inbound hold path lost 17 ps. Flat timing with each copy's netlist then found the
 # inputs that feed the copies 2.2 ps short of hold and configuration paths into the copies 38.8 ps short of setup,
-# where the tile's models were kinder than its netlist. A hold margin of 25 ps everywhere ran out of buffers
-# (RSZ-0060 after 5,886), so the extra hold goes only to those inputs.
+# where the tile's models were kinder than its netlist. Those inputs had 10 ps more hold margin until the models were
+# written with the OCV and slew tables, which are never kinder than the netlist. With the new models and the extra
+# margin, the tree stage added 1,432 hold buffers and global route could not meet it.
 export HOLD_MARGIN = 15
-export INBOUND_HOLD_MARGIN = 10
+export INBOUND_HOLD_MARGIN = 0
 export SETUP_MARGIN = 20

@@ -112,9 +112,10 @@ waits for its slot, up to 31 cycles, and blocks the GT flits behind it.
 Configuration
 -------------
 
-The AHB-Lite slave runs on ``fclk`` and serves word accesses only. An access takes about ten ``fclk`` cycles, most of
-them wait states, and the device's AHB interconnect must accept that. The register fields are in the Interface document, sections
-Tile registers and AHB-Lite slave. The byte offsets within the cluster's window are:
+The AHB-Lite slave runs on ``fclk`` and serves word accesses only. An access takes eight or nine ``fclk`` cycles, the
+address phase included, most of them wait states, and the device's AHB interconnect must accept that. The register
+fields are in the Interface document, sections Tile registers and AHB-Lite slave. The byte offsets within the cluster's
+window are:
 
 ==========================  ======================  ===============================================
 Offset                      Register                Index
@@ -143,3 +144,225 @@ south pin maps line up across the channels.
 
 The tile's timing views give its clock insertion delay, which the top's clock tree uses to balance the link registers.
 The port budgets of both levels count from the mean clock arrival at the port registers.
+
+Hand-off
+--------
+
+Chip integration receives both levels from ``make handoff``. It builds every view from the final databases of the tile
+and the cluster, the same files that sign-off reads, into ``build/handoff/noc_tile`` and ``build/handoff/noc_cluster``.
+It then reads the cluster's views in OpenROAD and OpenSTA as the chip will, and fails if either of its two checks fails.
+The read check loads the abstracts and the three cluster models, links a one-instance top at every corner, holds the
+abstract, models and netlist to one port list, and compares the tile's abstract with the tile master inside the
+cluster's database. The model check times every cluster port at SS and FF through the model and through the cluster's
+netlist and parasitics, and fails where the model is kinder by more than 0.01 ps. None of the views is committed, so
+they are built again from a checkout. The run record *Hand-off views of the tile and the cluster* explains how each view
+is written.
+
+=================  ==========================================  ==================================================
+View               Tile (``noc_tile``)                         Cluster (``noc_cluster``)
+=================  ==========================================  ==================================================
+Database           ``6_final.odb``                             ``6_final.odb``
+GDS                ``6_final.gds``                             ``6_final.gds``, with the tile's GDS merged
+DEF and netlist    ``6_final.def``, ``6_final.v``              ``6_final.def``, ``6_final.v``
+Abstract           ``noc_tile.lef``, reserved M6 bands open    ``noc_cluster.lef``, every layer blocked
+Timing models      ``noc_tile_{slow,typical,fast}.lib``        ``noc_cluster_{slow,typical,fast}.lib``
+Parasitics         ``noc_tile_{slow,typical,fast}.spef``       ``noc_cluster_{slow,typical,fast}.spef``
+Constraints        ``noc_tile.{func,shift}.sdc``               ``noc_cluster.{func,shift}.sdc``
+=================  ==========================================  ==================================================
+
+Corners and modes
+~~~~~~~~~~~~~~~~~
+
+Each view name stands for one corner of the ASAP7 libraries.
+
+=========  ==============  ================  ==========================
+View       ASAP7 library   Conditions        Used for
+=========  ==============  ================  ==========================
+slow       SS              0.63 V, 100 C     setup and hold
+typical    TT              0.7 V, 25 C       power and IR drop
+fast       FF              0.77 V, 0 C       hold
+=========  ==============  ================  ==========================
+
+The kit has one set of extraction rules, so the three parasitics files of a level hold the same extraction.
+
+The constraints come in two modes. In ``func`` the straps are static and ``test_mode`` and ``scan_en`` are held low.
+In ``shift`` both are high and the chains shift. Both files carry 5% on-chip variation on cells and nets. Their port
+delays name a register clock pin inside the cluster as reference, so they apply to the netlist view. The timing models
+cover the functional mode only, count from the clock pins and include the cluster's clock insertion delay. Scan shift
+at the chip is therefore timed on the cluster's netlist with its ``shift`` constraints.
+
+Clocks
+~~~~~~
+
+===========  ====================================  ============  ============
+Clock        Port                                  ``func``      ``shift``
+===========  ====================================  ============  ============
+``clk``      west edge, at mid-height              833 ps        10 ns
+``fclk``     west edge, just above ``clk``         2.5 ns        10 ns
+===========  ====================================  ============  ============
+
+Both clocks take 25 ps of setup and 8 ps of hold uncertainty in both modes. They are asynchronous to each other. The
+paths between them are bounded to one core period without clock latency and have no hold check, so the chip must time
+``clk`` and ``fclk`` as asynchronous clocks. Resets and ``frame_start`` follow sections Clocks and resets and Frame
+alignment above. The constraints bound ``core_rst_n`` and ``fabric_rst_n`` to 833 ps from the port.
+
+Ports
+~~~~~
+
+The cluster has 5,517 ports. The budgets are the delays outside the cluster in both directions, with a minimum of 0.
+The Specification, section Timing budgets, derives the time that each leaves inside.
+
+=====================================  ==========  ======================  ===============================  =====
+Ports                                  Clock       Budget in and out       Side                             Layer
+=====================================  ==========  ======================  ===============================  =====
+Column links (``col_north_*``)         ``clk``     330 ps                  north                            M5
+Column links (``col_south_*``)         ``clk``     330 ps                  south                            M5
+Cross links (``cross_*``)              ``clk``     420 ps                  east, beside each copy           M4
+Endpoint links (``endpoint_*``)        ``clk``     300 ps                  west, beside each copy           M4
+``frame_start``                        ``clk``     300 ps, as endpoint     west, below mid-height           M4
+AHB-Lite (``ahb_*``)                   ``fclk``    1.1 ns                  west, above mid-height           M4
+``scan_in[7:0]``                       ``clk``     300 ps                  west, beside copy 0              M4
+``scan_out[7:0]``                      ``clk``     300 ps                  west, beside copy 7              M4
+``scan_en``                            ``clk``     300 ps                  west, below mid-height           M4
+``scan_in[8]``, ``scan_out[8]``        ``fclk``    300 ps                  west, below mid-height           M4
+``core_rst_n``, ``fabric_rst_n``       none        833 ps bound            west, above mid-height           M4
+``cluster_row``, ``cluster_column``,   none        static                  west, below mid-height           M4
+``test_mode``
+=====================================  ==========  ======================  ===============================  =====
+
+In ``shift`` every link, AHB and scan port takes 3 ns on its own clock. The constraints drive every input from a
+``BUFx2_ASAP7_75t_R`` and load every output with 5 fF, or 10 fF on the cross links. Each link pin lies straight out from
+the tile pin that it serves, so the cross and endpoint links of copy k leave at the height of copy k.
+
+Bumps and power
+~~~~~~~~~~~~~~~
+
+VDD and VSS bumps alternate on a 50 um grid fixed to the cluster's origin, its lower left corner. Bump (i, j) stands
+at (50i, 50j) um and carries VDD where i + j is even, so the bump at the origin is VDD. Each bump is taken as a 16 um
+square pad. The chip must place the cluster in R0 with its origin on a VDD bump of the chip's grid. Any other position
+or orientation moves the bumps against the straps and the copies, and the IR analysis no longer applies. The copy
+pitch is not a multiple of 25 um, so every copy sits at a different offset on this grid (Specification, section
+Floorplan and clocking).
+
+===========  ==========  ========  ========  ===================================================
+Straps       Direction   Width     Pitch     Position of the nets
+===========  ==========  ========  ========  ===================================================
+M9           vertical    1.6 um    10 um     VDD centred 2.5 um and VSS 7.5 um into every 10 um
+M8           horizontal  1.6 um    10 um     VDD centred 2.5 um and VSS 7.5 um into every 10 um
+M7           vertical    0.544 um  5.4 um    VDD centred 1.35 um and VSS 4.05 um into every 5.4 um
+===========  ==========  ========  ========  ===================================================
+
+Positions count from the cluster's origin. The abstract gives VDD and VSS as pins on the M9 straps, and the chip
+connects each bump to the M9 straps of its own net under its pad. The straps repeat five times in a bump pitch, so each
+pad covers two straps of its net on each of M9 and M8. The IR analysis feeds each such M9 strap at four points, 2 and 6
+um either side of the bump centre. M9 meets M8 at every crossing of the same net, M8 meets the M7 straps, and the M7
+straps run the height of the cluster and join the tiles' M6 supply pins wherever they cross. This reaches every copy
+whatever its offset on the bump grid. The cluster uses M8 and M9 for power only.
+
+The cluster routes its signals on M2 to M7. On M7 the two straps of each 5.4 um pitch, with the kit's 72 nm spacing for
+wide wires, cover about 22 of its 84 tracks, and the remaining 62 are left to the cluster's own signals. Over the
+copies, the tile's reserved M6 bands hold 30 of every 90 M6 tracks, which makes bands of 1.92 um every 5.76 um, 18 in
+all on the tile of run ``tile_closure_2``. The tile's abstract leaves them open, and the top routes the branches of its
+clock spine through them. The cluster's abstract blocks every layer over the whole outline, so the chip has no free
+track across the cluster, on M7, in the M6 bands or on any other layer, and meets it only at its pins.
+
+The static IR drop is shared out between the levels as below, in percent of 0.7 V at peak-workload power. The limit of
+21 mV at 1.25 times that power holds on VDD and VSS at every copy, each at its own bump offset.
+
+=================================  =========  ============  =========================
+Share                              Percent    mV at peak    mV at 1.25 times peak
+=================================  =========  ============  =========================
+Inside the tile                    0.3%       2.1           2.625
+From the bumps to the tile pins    2.1%       14.7          18.375
+Every copy in all                  2.4%       16.8          21
+=================================  =========  ============  =========================
+
+The analysis takes each bump as an ideal source on M9, so the limit counts from the bumps. The drop in the package and
+in the bumps themselves is the chip's.
+
+Scan
+~~~~
+
+The cluster has nine chains. Every chain shifts at 100 MHz with ``test_mode`` and ``scan_en`` high.
+
+=====  ========  =====================================================================  ===========================
+Chain  Clock     Contents in shift order                                                Ports
+=====  ========  =====================================================================  ===========================
+0-7    ``clk``   chain j of copies 0 to 7, a lockup latch after each copy, then every   ``scan_in[j]`` to
+                 eighth of the top's ``clk`` flops                                      ``scan_out[j]``
+8      ``fclk``  every ``fclk`` flop of the top, in the AHB slave, the fabric side of   ``scan_in[8]`` to
+                 the configuration crossing and the fabric reset                        ``scan_out[8]``
+=====  ========  =====================================================================  ===========================
+
+Each lockup latch is open while ``clk`` is low, so the next copy takes the bit half a cycle later and its clock may
+arrive later than the sending copy's. With ``test_mode`` high both reset synchronizers are bypassed, and the tester must
+hold ``core_rst_n`` low for at least three ``clk`` cycles (Interface, section Link protocol). The lengths of the final
+chains are in the table Cluster figures below.
+
+Figures
+~~~~~~~
+
+The tile passed sign-off in run ``tile_closure_2`` (commit ``066e4f4``).
+
+==================================  ======================  ==============================
+Tile figure                         Limit                   Run ``tile_closure_2``
+==================================  ======================  ==============================
+Sign-off verdict                    SIGNOFF PASS            SIGNOFF PASS
+Setup, ``func``, SS                 0                       +2.4 ps
+Hold, ``func``, FF                  0                       +0.07 ps
+Static IR drop at peak power        0.3%                    0.189% (1.33 mV)
+Cells                               at most 56,000          33,313
+Die                                 at most 10,400 um2      101.79 um square, 10,361 um2
+Clock insertion delay, SS           under 200 ps            189 ps
+Power at the peak workload                                  19.54 mW
+==================================  ======================  ==============================
+
+The cluster's figures come from its final run.
+
+.. list-table:: Cluster figures
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - Figure
+     - Limit
+     - Result
+   * - Die size
+     - at most 117,500 um2
+     - see README
+   * - Top cells
+     - about 14,000 planned, at most 28,000
+     - see README
+   * - Setup and hold at sign-off, both modes, every corner
+     - 0
+     - see README
+   * - IR drop at the worst copy, 1.25 times peak power: total, tile part, top part
+     - 21, 2.625 and 18.375 mV
+     - see README
+   * - Power at the peak workload
+     -
+     - see README
+   * - Scan chain lengths, chains 0 to 8
+     -
+     - see README
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - see README
+
+Items not signed off
+~~~~~~~~~~~~~~~~~~~~
+
+The cluster is signed off once its final run gives SIGNOFF PASS and the project's own checks on it pass: flat timing
+across the hierarchy with every copy's netlist (``make flat-timing``), the IR drop at every copy (``make copy-ir``), the
+scan shift simulation through every chain (``make scan-shift``) and the four-state simulation (``make four-state``).
+Until then each miss stands with its figure in the sign-off pending list, and the README gives the state of each. The
+hand-off itself leaves these open:
+
+====================================  ==============================================================================
+Item                                  State
+====================================  ==============================================================================
+Typical timing models                 written like the others, not compared with flat timing
+Timing model of ``shift``             none, so scan shift is timed on the netlist
+GDS and DEF                           copies of the final files, not verified again by the hand-off
+Cluster abstract                      read and linked in OpenROAD and OpenSTA, not used to place or route a chip
+Express links over the copies         no route, since the cluster's abstract blocks the reserved M6 bands
+====================================  ==============================================================================

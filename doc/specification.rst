@@ -496,12 +496,13 @@ at the north and south ends hold the column link registers. The column links lea
 cross links through the east edge, and the endpoint links, configuration, clocks, resets and scan through the west edge.
 The top routes signals up to M7.
 
-In run ``cluster_depth5_place`` the cluster measures 125.394 x 892.050 um, a little more than the plan's 120 x 820 to
-860 um, because the tile came out at 99.09 um at depth 5. The strips are 16.128 um wide on the west, 10.176 um on the
-east, and 8.064 um at the north and south ends. The channels are 11.886 um, which makes a copy pitch of 110.976 um. The
-top has 14,801 placed instances against the planned 14,000, most of the difference being 1,687 repeaters on nets longer
-than 60 um. Registers that only feed tile pins (straps, ``frame_start``, configuration port registers) are placed beside
-their copies, and the strap registers are kept one per copy.
+In run ``cluster_closure`` the cluster measures 128.094 x 913.566 um (117,021 um2), a little more than the plan's 120 x
+820 to 860 um, because the tile came out at 101.790 um. The strips are 16.128 um wide on the west and 10.176 um on the
+east, and the end strips are 8.064 um. The channels are 11.874 um, which makes a copy pitch of 113.664 um. The top has
+16,124 placed instances against the planned 14,000, most of the difference being repeaters on nets longer than 60 um
+and the configuration port registers of every copy. Registers that only feed tile pins (straps, ``frame_start``, the
+tile's reset register and the configuration port registers) are placed beside their copies, and each is kept one per
+copy. Each copy's link registers in both strips take a reset register of their own, loaded in the same cycle.
 
 The configuration bus runs along the west strip from the crossing at mid-height. Each half of the column, copies 0 to 3
 and copies 4 to 7, has one set of half registers at the middle of its four copies: a valid bit per copy, shared write,
@@ -515,13 +516,13 @@ Every copy's origin is at x = 16.128 um. Bumps lie at (50i, 50j) um from the clu
 ======  ==============  ===================  ====================
 Copy    Origin y (um)   Bump offset (um)     Bump below and left
 ======  ==============  ===================  ====================
-0       784.896         16.128, 34.896       (0, 15) VSS
-1       673.920         16.128, 23.920       (0, 13) VSS
-2       562.944         16.128, 12.944       (0, 11) VSS
-3       451.968         16.128, 1.968        (0, 9) VSS
-4       340.992         16.128, 40.992       (0, 6) VDD
-5       230.016         16.128, 30.016       (0, 4) VDD
-6       119.040         16.128, 19.040       (0, 2) VDD
+0       803.712         16.128, 3.712        (0, 16) VDD
+1       690.048         16.128, 40.048       (0, 13) VSS
+2       576.384         16.128, 26.384       (0, 11) VSS
+3       462.720         16.128, 12.720       (0, 9) VSS
+4       349.056         16.128, 49.056       (0, 6) VDD
+5       235.392         16.128, 35.392       (0, 4) VDD
+6       121.728         16.128, 21.728       (0, 2) VDD
 7       8.064           16.128, 8.064        (0, 0) VDD
 ======  ==============  ===================  ====================
 

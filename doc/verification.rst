@@ -237,7 +237,7 @@ The latest mutants checks (``signoff run signoff/NAME.toml --only lock,design,be
 Level    Mutants caught        Control mutants       Measured at                       Wall time
 =======  ====================  ====================  ================================  ==========
 tile     30 of 30              20 of 20              ``c46b77f``                       90 s
-cluster  29 of 30              19 of 20              ``pending``                       140 s
+cluster  29 of 30              19 of 20              ``10bffce``                       140 s
 =======  ====================  ====================  ================================  ==========
 
 The cluster's two misses are the survivors above, and three more control mutants were proved to change no output and
@@ -251,7 +251,7 @@ cluster bench also runs the tile's modules, so they count at both levels.
 Level    Lines                Branches             Measured at                       Wall time
 =======  ===================  ===================  ================================  ==========
 tile     100% (278 of 278)    100% (119 of 119)    ``c46b77f``                       52 s
-cluster  100% (428 of 428)    100% (172 of 172)    ``pending``                       132 s
+cluster  100% (428 of 428)    100% (172 of 172)    ``10bffce``                       132 s
 =======  ===================  ===================  ================================  ==========
 
 Each wall time is for the whole check on a machine that other jobs were loading, and most of it goes to Verilator's

@@ -175,15 +175,15 @@ noc_tile,bench_window_legal_east_owned_slots,22
 noc_tile,bench_window_legal_shortfall_flits,0
 noc_tile,bench_window_legal_south_owned_slots,32
 noc_tile,bench_workload_gt_hop_cycles,3
-noc_tile,cell_area_um2,5897.68
-noc_tile,core_area_um2,10088.2
-noc_tile,die_area_um2,10306.3
+noc_tile,cell_area_um2,5948.03
+noc_tile,core_area_um2,10142.5
+noc_tile,die_area_um2,10361.2
 noc_tile,excepted_endpoints,0
 noc_tile,exceptions,2
-noc_tile,hold_slack_ns,2e-05
+noc_tile,hold_slack_ns,6.7e-05
 noc_tile,period_ns,0.833
-noc_tile,power_mw,19.3821
-noc_tile,setup_slack_ns,-0.002923
-noc_tile,synth_cells,29521
+noc_tile,power_mw,19.5383
+noc_tile,setup_slack_ns,0.002407
+noc_tile,synth_cells,29621
 noc_tile,timed_endpoints,36000
-noc_tile,wire_length_um,228817
+noc_tile,wire_length_um,233068

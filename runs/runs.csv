@@ -81,3 +81,7 @@ tile_closure_2,noc_tile,clock_tree,5.1,0.0,-0.3,,,5926.5
 tile_closure_2,noc_tile,global_route,4.2,0.0,2.0,0,,5948.0
 tile_closure_2,noc_tile,final,2.4,0.0,0.1,0,0,5948.0
 tile_closure_2_signoff,noc_tile,signoff,2.4,0.0,0.1,0,0,5948.0
+cluster_closure,noc_cluster,clock_tree,4.7,0.0,3.3,,,2745.0
+cluster_closure,noc_cluster,global_route,15.5,0.0,7.8,0,,2818.6
+cluster_closure,noc_cluster,final,35.2,0.0,-3.8,0,0,2818.6
+cluster_closure_signoff,noc_cluster,signoff,35.0,0.0,-3.8,0,0,2818.6

@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/cluster.mk
 include flow/census.mk
+include flow/handoff.mk
 include flow/checks.mk
 include flow/own_checks.mk
 
@@ -36,6 +37,7 @@ help:
 	@echo "make ir-maps           IR maps of every copy, the worst drawn large, with a table, in build/own_checks_ir/ir_maps"
 	@echo "make own-checks        all five of the above"
 	@echo "make cell-census       cells added from placement to the routed database, by class and place, at both levels"
+	@echo "make handoff           hand-off views of both levels in build/handoff, with their read and model checks"
 	@echo "make signoff           both levels from a clean checkout to GDS, both sign-off runs and the own checks"
 
 # Function: lock, design, bench, mutants and coverage of each level

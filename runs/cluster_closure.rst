@@ -64,3 +64,6 @@ alone. At SS the same paths have +36 to +52 ps of setup, less than the flow's 20
 that the 15 ps hold margin would need, so the flow's hold repair left them. A single delay buffer per bit would leave
 both checks met. It was not done in this session: an ECO on the routed database with one buffer on each of the nine
 nets, and the sign-off run again, is the next step.
+
+With the row in ``signoff/pending``, ``signoff run signoff/noc_cluster.toml --only slack`` on the same database ended
+``open: slack`` (setup +35.0 ps, hold -3.8 ps), so the full run with the list as committed is OPEN on this item alone.

@@ -45,69 +45,54 @@ copy has an instance without a voltage, or a feed point lies under no bump of it
 Results
 -------
 
-This is a draft run on the final databases of an earlier design state (the tile of 15:57 and the cluster of 18:12),
-copied to ``build/h4/dev`` before the rebuild replaced them. It ran the make target on those copies::
+Run ``cluster_closure``, ``make ir-maps`` on the final databases of the tile of run ``tile_closure_2`` and of the
+cluster of run ``cluster_closure``::
 
-    make ir-maps TILE_FINAL_ODB=build/h4/dev/noc_tile.odb TILE_FINAL_SPEF=build/h4/dev/noc_tile.spef \
-        CLUSTER_FINAL_ODB=build/h4/dev/noc_cluster.odb POWER_SOURCES=build/h4/dev/power_sources.toml \
-        OWN_CHECKS=/work/main/build/h4/draft
+    COPY IR PASS: 8 copies, limit 21.0 mV at 1.25 times the workload power, 1615 s
 
-    workload on the netlist: 1280 cycles from cycle 470, 4000 flits per 1000 cycles, 392.760 to 1459.000 ns
-    tile power at the workload: 20.20 mW over 77290 instances, 100.0% of pins annotated from the workload
-    top power, propagated activity: 36.40 mW over 111912 instances
-    analysed at 1.25 times: 247.5 mW in all
-    maps and table of every copy in /var/cache/dragontail/build/h4/draft/ir_maps, the worst being u_tile_3
-    COPY IR FAIL: 8 copies, limit 21.0 mV at 1.25 times the workload power, ...
-
-:Run: ``build/h4/draft/copy_ir`` and ``build/h4/draft/ir_maps``, commit 7fc690c with local changes
-:Tile database: ``build/h4/dev/noc_tile.odb`` of 2026-12-22 15:57 UTC, sha256 46c51b9e9abd
-:Tile parasitics: ``build/h4/dev/noc_tile.spef`` of 2026-12-22 15:57 UTC, sha256 e7ec836026ce
-:Cluster database: ``build/h4/dev/noc_cluster.odb`` of 2026-12-22 18:12 UTC, sha256 17ac2a2e5421
-:Feed points: ``build/h4/dev/power_sources.toml`` of 2026-12-22 17:38 UTC, sha256 c17322f728c8
+:Run: ``build/own_checks_ir/copy_ir`` and ``build/own_checks_ir/ir_maps``, commit 21ec228 with local changes
+:Tile database: ``build/noc_tile/final/6_final.odb`` of 2026-12-22 23:48 UTC, sha256 061729f58838
+:Tile parasitics: ``build/tile_backend/final/6_final.spef`` of 2026-12-22 23:43 UTC, sha256 88bfa01d991c
+:Cluster database: ``build/noc_cluster/final/6_final.odb`` of 2026-12-23 01:28 UTC, sha256 8a9499f961e8
+:Feed points: ``build/noc_cluster/reports/power_sources.toml`` of 2026-12-23 00:29 UTC, sha256 c17322f728c8
 :Activity: ``workload`` test of the tile testbench on the tile netlist, 1280 cycles from cycle 470, 392.760 to 1459.000 ns of simulated time, 4000 flits per 1000 cycles
-:Power: 20.20 mW a tile, 36.40 mW for the top, 198.0 mW in all, analysed at 1.25 times (247.5 mW)
-:Worst copy: u_tile_3
+:Power: 20.36 mW a tile, 37.44 mW for the top, 200.4 mW in all, analysed at 1.25 times (250.4 mW)
+:Worst copy: u_tile_0
 
-====  ===  =====  =============  ================  ====  ====  ==============  ====================
-Copy  Net  Drop   Worst cell in  Worst cell in     Tile  Top   Bump offset     Result
-           (mV)   the copy (um)  the cluster (um)  part  part  (um)
-====  ===  =====  =============  ================  ====  ====  ==============  ====================
-0     VDD  11.79  30.9, 100.7    47.0, 903.1       5.46  8.18  16.128, 2.368   tile part over 2.625
-0     VSS  11.56  80.2, 100.4    96.3, 902.8       5.23  7.12  16.128, 2.368   tile part over 2.625
-1     VDD  12.07  64.2, 100.7    80.3, 789.6       5.46  8.10  16.128, 38.896  tile part over 2.625
-1     VSS  11.11  64.3, 100.4    80.4, 789.3       5.23  6.30  16.128, 38.896  tile part over 2.625
-2     VDD  11.75  64.2, 100.7    80.3, 676.1       5.46  7.62  16.128, 25.424  tile part over 2.625
-2     VSS  11.00  64.3, 100.4    80.4, 675.9       5.23  7.06  16.128, 25.424  tile part over 2.625
-3     VDD  12.12  64.2, 100.7    80.3, 562.7       5.46  7.20  16.128, 11.952  tile part over 2.625
-3     VSS  10.60  91.3, 48.1     107.4, 510.0      5.23  7.62  16.128, 11.952  tile part over 2.625
-4     VDD  11.90  64.2, 100.7    80.3, 449.2       5.46  6.94  16.128, 48.480  tile part over 2.625
-4     VSS  10.90  57.0, 99.9     73.2, 448.4       5.23  7.45  16.128, 48.480  tile part over 2.625
-5     VDD  11.50  64.2, 100.7    80.3, 335.7       5.46  7.52  16.128, 35.008  tile part over 2.625
-5     VSS  11.71  64.3, 100.4    80.4, 335.4       5.23  7.61  16.128, 35.008  tile part over 2.625
-6     VDD  11.22  64.2, 100.7    80.3, 222.2       5.46  7.90  16.128, 21.536  tile part over 2.625
-6     VSS  10.86  64.3, 100.4    80.4, 222.0       5.23  6.96  16.128, 21.536  tile part over 2.625
-7     VDD  10.62  91.4, 48.3     107.5, 56.4       5.46  7.99  16.128, 8.064   tile part over 2.625
-7     VSS  10.99  64.3, 100.4    80.4, 108.5       5.23  6.80  16.128, 8.064   tile part over 2.625
-top   VDD  10.35                 42.0, 906.9                                   ok
-top   VSS  9.59                  12.3, 302.4                                   ok
-====  ===  =====  =============  ================  ====  ====  ==============  ====================
+====  ===  ====  =============  ================  ====  ====  ==============  ======
+Copy  Net  Drop  Worst cell in  Worst cell in     Tile  Top   Bump offset     Result
+           (mV)  the copy (um)  the cluster (um)  part  part  (um)
+====  ===  ====  =============  ================  ====  ====  ==============  ======
+0     VDD  8.93  90.9, 49.4     107.0, 853.1      1.75  7.43  16.128, 3.712   ok
+0     VSS  8.45  79.9, 101.0    96.0, 904.7       1.71  6.82  16.128, 3.712   ok
+1     VDD  8.74  99.8, 57.5     115.9, 747.6      1.75  7.64  16.128, 40.048  ok
+1     VSS  7.03  79.9, 101.0    96.0, 791.0       1.71  5.68  16.128, 40.048  ok
+2     VDD  8.15  99.9, 65.1     116.0, 641.5      1.75  7.13  16.128, 26.384  ok
+2     VSS  7.38  100.7, 36.2    116.8, 612.6      1.71  6.03  16.128, 26.384  ok
+3     VDD  8.37  74.2, 1.9      90.4, 464.6       1.75  6.69  16.128, 12.720  ok
+3     VSS  8.08  100.5, 36.7    116.6, 499.4      1.71  6.73  16.128, 12.720  ok
+4     VDD  7.83  74.2, 1.9      90.4, 350.9       1.75  6.25  16.128, 49.056  ok
+4     VSS  8.10  90.9, 49.7     107.0, 398.7      1.71  6.63  16.128, 49.056  ok
+5     VDD  8.19  100.5, 28.9    116.6, 264.3      1.75  6.85  16.128, 35.392  ok
+5     VSS  7.80  99.9, 64.8     116.0, 300.2      1.71  6.58  16.128, 35.392  ok
+6     VDD  8.53  100.4, 37.0    116.6, 158.7      1.75  7.20  16.128, 21.728  ok
+6     VSS  7.27  79.9, 101.0    96.0, 222.7       1.71  6.09  16.128, 21.728  ok
+7     VDD  8.90  90.9, 49.4     107.0, 57.5       1.75  7.32  16.128, 8.064   ok
+7     VSS  7.78  74.0, 1.6      90.2, 9.7         1.71  6.39  16.128, 8.064   ok
+top   VDD  8.92                 10.4, 478.7                                   ok
+top   VSS  9.46                 121.1, 893.2                                  ok
+====  ===  ====  =============  ================  ====  ====  ==============  ======
 
 .. image:: ir_maps/ir_maps_worst.png
 
-The worst copy is copy 3, at 12.12 mV on VDD, 58% of the limit. Its worst cell is a clock buffer of a crossbar
-output's gated clock at the tile's north edge (y = 100.7 um in the copy), where the same cell is the worst in the tile
-alone. The cool patches are the bump pads, drawn as large squares. On VSS the worst cell of copy 3 is a leaf buffer of
-the clock tree near its east edge, at mid-height.
+The worst copy is copy 0, at 8.93 mV on VDD, 43% of the limit. Every tile part is 1.75 mV on VDD and 1.71 mV on VSS,
+within its 2.625 mV share, and every top part is within 18.375 mV.
 
 .. image:: ir_maps/ir_maps_others.png
 
-The second picture shows the other seven copies on the same scale, with the worst drop on VDD and on VSS above each
-pair of maps. From copy to copy the worst drop moves by at most 1.5 mV, and the pads fall at a different place in
-each copy, as the offsets in the table say.
-
-Every copy stays within 21 mV and every top part within 18.375 mV. The check fails on the tile part: the tile alone
-drops 5.46 mV on VDD and 5.23 mV on VSS against its 2.625 mV, with 1,383 instances over that share on VDD and 1,403
-on VSS. This tile predates the tile grid now in the flow.
+The second picture shows the other seven copies on the same scale. The pictures and both tables are written by
+``scripts/copy_ir.py --maps`` (``make ir-maps``) and copied here. An earlier draft on the databases of the previous
+tile failed on the tile part (5.46 mV), which the tile's new grid closed.
 
 Bad input
 ---------
@@ -145,9 +130,6 @@ copy 3 as the worst, all of it beyond the scale (753 s)::
 What was not checked
 --------------------
 
-- The draft read the final databases of an earlier design state. Their copies stand 113.472 um apart, so their
-  bump offsets differ from those of the specification, section Floorplan and clocking, whose copies stand 110.976 um
-  apart. The run on the rebuilt design will replace the figures, the table and both pictures.
 - The top's power is estimated from propagated activity, not simulated.
 - PDNSim models the straps and vias, with the bumps as ideal sources on M9. The package and the bumps' own resistance
   are left out.

@@ -7,69 +7,74 @@ clock, reset, frame and scan distribution. Each tile has a guaranteed and a best
 FIFOs, a 4x4 crossbar, 32-slot time-division tables per output with same-cycle reclaim of idle slots by age and
 deficit, credit-based links with ready lines, and token pacing of 16 connections at the endpoint input.
 
-![Routed noc_tile](runs/tile_routed.png)
-
-The picture is the routed tile of run `tile_request_skew_route` from its GDS: M5 (orange) up and down, and the tile's
-M6 straps (purple) in the tracks between the reserved M6 bands, which stay open for the top.
-
 ![Routed noc_cluster](runs/cluster_routed.png)
 
-The routed cluster of run `cluster_grid_margins`, from its merged GDS: the eight copies in one column, with the top's
-west strip (slave, clock spine, configuration bus) on the left.
+The routed cluster of run `cluster_closure`, from its merged GDS: the eight copies in one column, the west strip
+(AHB slave, clock spine, configuration bus and its port registers) on the left and the cross-link strip on the right.
+The routed tile of run `tile_closure_2` is in `runs/tile_routed.png`.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this README, tagged `v1.0`. It is not signed off. The tile passes its full
+sign-off (`SIGNOFF PASS`, run `tile_closure_2`, commit `066e4f4`), and the cluster's sign-off on it is open on one
+item, hold at FF on nine cluster inputs into the copies (-3.8 ps), listed in `signoff/pending` with its cause.
+`signoff run signoff/NAME.toml --release` on this commit gave SIGNOFF FAIL for the cluster (29 passed, failed: slack, the hold item that the release bars keep open) for the cluster and SIGNOFF PASS for the tile (28 passed) for the
+tile. One `make signoff` from an empty build folder has not been run; the figures below come from the stages that
+`make` built from committed files in one build folder, and from `signoff run ... --record` (`runs/signoff.csv`).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run or commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile placed instances (no taps, endcaps, fill) | about 28,000 | 33,143 routed, 29,521 synthesized, 26,596 logic cells | tile sign-off at `883aa1a` |
-| Top placed instances | about 14,000 | 18,458 after tree, hold repair and routing | `cluster_grid_margins` |
-| Tile flits per 1000 cycles, peak workload | at least 4000 | 4000 (tile bench), 4000 at the lowest tile (cluster bench) | tile sign-off at `883aa1a`, `27c35eb` |
-| Guarantee shortfall, peak workload | 0 | 0 at both levels | tile sign-off at `883aa1a`, `27c35eb` |
-| Hop leaving the cluster | at most 4 cycles | 4 | cluster bench `aligned`, `27c35eb` |
-| Tile setup at SS, extracted, 5% OCV | 0 | -2.9 ps at one endpoint (listed in `signoff/pending`) | tile sign-off at `883aa1a`, again at `2fc2941` |
-| Cluster setup and hold, both modes, SS, TT and FF | 0 | -9.4 ps setup at one endpoint (listed in `signoff/pending`), +8.0 ps hold | `cluster_grid_margins` |
-| Tile hold at SS and FF, both modes | 0 | +0.02 ps | tile sign-off at `883aa1a` |
-| Tile clock insertion delay | under 200 ps | 189.7 ps mean at SS, 126.3 ps at FF | tile sign-off at `883aa1a` |
-| Tile port register skew | 5% of the period (41.65 ps) | 33.2 ps | tile sign-off at `883aa1a` |
-| Tile static IR drop at peak power | 0.3% (tile share) | 0.597% VDD, 0.570% VSS (listed in `signoff/pending`) | tile sign-off at `883aa1a` |
-| Static IR drop at every copy, 1.25 times peak power | 21 mV | 12.12 mV worst copy, 10.35 mV the top's own cells; tile part over its share (listed in `signoff/pending`) | `cluster_grid_margins` |
-| SLVT share of cells | at most 35% | 12.8% tile, 8.8% top, 12.6% in all | `cluster_grid_margins` |
-| Tile routing, DRC and LVS | clean | 0 router markers, 0 DRC violations, LVS clean | tile sign-off at `883aa1a` |
-| Cluster routing, DRC and LVS | clean | 0 router markers, 0 DRC violations, LVS traced clean | `cluster_grid_margins` |
-| Tile square at 52% | 52% | 101.52 um die, 58.9% utilization after routing | tile sign-off at `883aa1a` |
-| Channels between copies | at most 12 um | 11.886 um, pitch 110.976 um | `cluster_depth5_place_5` |
-| Skew between the eight tile clock pins | 10 ps | 5.1 ps at SS, 4.2 ps at FF | `cluster_grid_margins` |
-| Flat timing of the cluster with every copy's netlist and SPEF | 0 | setup -40.1 ps at SS, hold -1.1 ps at FF (listed in `signoff/pending`) | `cluster_grid_margins` |
-| Mutants caught (26 of 30, 14 of 20 control) | 85%, 70% | tile 100%, 100%; cluster 96.7%, 90% | `6479a9b` |
-| Line and branch coverage of the benches | 90% | tile 100%, 100%; cluster 100%, 100% | `6479a9b` |
+| Tile sign-off | SIGNOFF PASS | PASS, 28 checks | `tile_closure_2` at `066e4f4` |
+| Cluster sign-off | SIGNOFF PASS | OPEN on one item: hold at FF, -3.8 ps at 9 cluster inputs (listed); 28 other checks pass | `cluster_closure` at `10bffce` |
+| Tile instances (no taps, endcaps, fill) | about 28,000 | 29,621 synthesized, 33,313 routed | `tile_closure_2` |
+| Top instances | about 14,000 | 16,124 placed, 22,131 routed | `cluster_closure` |
+| Tile utilization | 52% square at floorplan | 45.6% of the core at floorplan, 54% placed, 59.1% routed | `tile_closure_2` |
+| Tile die | at most 10,400 um2 | 101.79 um square, 10,361 um2 | `tile_closure_2` |
+| Cluster die | at most 117,500 um2 | 128.094 x 913.566 um, 117,021 um2 | `cluster_closure` |
+| Tile flits per 1000 cycles, peak workload | at least 4000 | 4000 (tile bench), 4000 at the lowest tile (cluster bench) | both sign-off runs |
+| Guarantee shortfall, peak workload | 0 | 0 at both levels | both sign-off runs |
+| Tile setup and hold, both modes, SS, TT and FF | 0 | setup +2.4 ps (SS), hold +0.07 ps (FF) | `tile_closure_2` |
+| Cluster setup and hold, both modes | 0 | setup +35.0 ps (SS); hold +24.0 ps at SS, -3.8 ps at FF on 9 of 12,159 endpoints (listed) | `cluster_closure` |
+| Tile clock insertion delay | under 200 ps | 189.0 ps mean at SS, 125.7 ps at FF | `tile_closure_2` |
+| Tile port register skew | 5% of the period (41.65 ps) | 24.3 ps | `tile_closure_2` |
+| Tile static IR drop at peak power | 0.3% (tile share) | 0.189% (1.33 mV) | `tile_closure_2` |
+| Static IR drop at every copy, 1.25 times peak power | 21 mV, tile part 2.625 mV | 8.93 mV worst copy (copy 0), tile part 1.75 mV, top part at most 7.64 mV, the top's own cells 9.46 mV (`make ir-maps`, PASS) | `cluster_closure` |
+| Tile timing models against the flat tile | never kinder | view-accuracy PASS, 15,144 arcs at SS, TT and FF | `tile_closure_2` |
+| SLVT share of cells | at most 35% | 12.8% tile, 8.1% top, 12.4% in all; copies' clock pins 6.9 ps apart at SS | `cluster_closure` |
+| Routing, DRC and LVS | clean | 0 router markers, 0 DRC violations, LVS traced clean at both levels | both sign-off runs |
+| Channels between copies | at most 12 um | 11.874 um, pitch 113.664 um | `cluster_closure` |
+| Flat timing of the cluster with every copy's netlist and SPEF | 0 | setup +2.4 ps at SS (was -40.1 ps); hold -4.9 ps at FF on 19 endpoints (listed) | `cluster_closure` |
+| Mutants caught (85% of 30, 70% of 20 control) | 85%, 70% | tile 100%, 100%; cluster 96.7%, 95% | `c46b77f`, `10bffce` |
+| Line and branch coverage of the benches | 90% | 100% and 100% at both levels | `c46b77f`, `10bffce` |
+| Power at the peak workload | | tile 19.54 mW, cluster 176.8 mW | both sign-off runs |
 
-Run names refer to the records in `runs/`; the figures of a sign-off run are those of `signoff run
-signoff/NAME.toml` on the named commit, recorded in `runs/signoff.csv`.
+Run names refer to the records in `runs/` (`runs/tile_closure.rst`, `runs/cluster_closure.rst`, and the own checks in
+`runs/ir_maps.rst`).
 
 ## Status
 
-RTL freeze: the RTL of both levels is frozen at commit `fa2e808`. From here an RTL change needs a reason from a report,
-a review or a failing test, written in its commit message.
+RTL changes after the freeze at `fa2e808`, each with its reason in the commit message: a port register stage per copy
+on the configuration bus (`f13af46`, `013cc13`), the row match of the tile's route compare taken from the group
+compares (`c46b77f`), and a reset register per copy for the tile's pin apart from the link registers' (`10bffce`).
 
-Closed: the specification, interface, integration notes, review table and test plan; the Python reference model and
-the two Murphi models (`make model`); both RTL levels at full size with `BUFFER_DEPTH` 5; the tile and cluster
-benches with their mutants and full line and branch coverage; constraints by mode; the tile from synthesis through
-scan, clock tree, routing, a flavour-swap timing ECO, GDS, abstract, three timing models and hand-off SDC
-(`make tile-handoff`); the cluster on the routed tile's views through scan stitching with lockup latches, clock tree,
-routing to M7, final database and merged GDS (`make cluster-gds`); the full sign-off runs of both levels; the own
-checks `make flat-timing`, `layout-figures`, `copy-ir`, `scan-shift` and `four-state` on the final files of both
-levels, each seen to fail on a bad input in `tests/cases/`.
+Closed: the tile's power grid (0.189% against 0.3%) and its timing, with SIGNOFF PASS; the configuration path into the
+copies (the cluster's setup now has +35.0 ps at SS, where it missed by 9.4 ps); tile timing models that are never kinder than the flat tile at SS,
+TT and FF (`make view-accuracy`); the copy port monitor of the configuration rules (`make copy-port-monitor`) and the
+design review of the configuration change (`make config-review`), both in `make test`; the cell census of both levels
+(`make cell-census`, `runs/cell_growth.rst`), which found the scan-enable repair in the tile's placement, now gone; IR
+maps of every copy (`make ir-maps`).
 
-Open, as `signoff/pending` lists them: the tile's IR drop (0.597% against its 0.3% share) and one tile setup endpoint
-at -2.9 ps, which leave the cluster's `levels` check open; one cluster setup endpoint at -9.4 ps, a configuration
-address into copy 3; in the own checks, flat timing (setup -40.1 ps on the same configuration paths, hold -1.1 ps on
-cross-link inputs) and each copy's tile part of the IR drop. A tile with a denser grid and more hold on the scan
-inputs passed its full sign-off in a trial (`tile_grid_trial`), and is not yet in the flow, since the cluster must
-then be built again on it. Three mutants of the cluster survive; the test plan (section Sign-off checks) gives each
-one's reason. The third breaks the rule of one access every four cycles at a tile's configuration port, which only a
-probe at the tile's pins would see. `runs/cluster_grid_margins.rst`, `runs/own_checks_final.rst` and
-`runs/tile_grid_trial.rst` give the figures and causes. The design is not signed off.
+Open, as `signoff/pending` lists them: hold at FF on nine cluster inputs into the copies' east inputs (-3.8 ps at
+sign-off, -4.9 ps at 19 endpoints in flat timing), where a delay buffer per bit by an ECO on the routed cluster is the
+next step (`runs/cluster_closure.rst`). The hand-off target `make handoff` and its checks are in the flow, but were
+not run on the final databases (`runs/handoff_views.rst` names the databases they ran on). The cluster's abstract
+blocks every layer over its outline, the tile's reserved M6 bands included. Two cluster mutants survive (the test
+plan, section Sign-off checks, gives each reason); the copy port monitor catches the second. The design is not signed
+off.
 
+## Use
 ## Use
 
 Tools: the `signoff` command (the project's sign-off; nothing here replaces its checks), OpenROAD with
@@ -85,6 +90,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Pytho
 | `make cluster-gds` | the routed cluster with the tile's GDS merged |
 | `make signoff-tile`, `make signoff-cluster` | the full sign-off run of each level, the tile first |
 | `make own-checks` | flat timing, layout figures, IR drop at every copy, scan shift and four-state on the final files |
+| `make signoff` | both levels to GDS, both sign-off runs and the own checks; fails unless all pass |
+| `make ir-maps`, `make cell-census`, `make view-accuracy`, `make handoff` | IR maps of every copy, cells added by stage, tile models against the flat tile, hand-off views |
 
 The test command is `make test`. Build results go to `build/`.
 

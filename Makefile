@@ -60,20 +60,29 @@ signoff-tile: tile-final tile-gds
 signoff-cluster: cluster-final cluster-gds
 	signoff run signoff/noc_cluster.toml --out $(SIGNOFF_OUT)/noc_cluster
 
-# Sign-off of the whole design from a clean checkout: both levels to GDS, the tile's ECO included, the sign-off run of
-# the tile and then of the cluster, then the own checks. Every step runs, and the target fails at the end unless both
-# runs end in SIGNOFF PASS and every own check passes.
+# Sign-off of the whole design from a clean checkout: both levels to GDS, the ECO stages of both included, the sign-off
+# run of the tile and then of the cluster, then the own checks. The tile's sign-off run goes alongside the cluster's
+# build, and the scan shift, four-state and copy IR checks alongside the cluster's sign-off run; flat timing and the
+# layout figures read the parasitics of both sign-off runs and come last. Every step runs, and the target fails at
+# the end unless both runs end in SIGNOFF PASS and every own check passes.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
 	$(MAKE) tile-final tile-gds tile-views || failed="$$failed tile-build"; \
-	signoff run signoff/noc_tile.toml --out $(SIGNOFF_OUT)/noc_tile | tee $(SIGNOFF_OUT)/noc_tile.log; \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/noc_tile.log || failed="$$failed noc_tile"; \
+	signoff run signoff/noc_tile.toml --out $(SIGNOFF_OUT)/noc_tile > $(SIGNOFF_OUT)/noc_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) cluster-final cluster-gds || failed="$$failed cluster-build"; \
-	signoff run signoff/noc_cluster.toml --out $(SIGNOFF_OUT)/noc_cluster | tee $(SIGNOFF_OUT)/noc_cluster.log; \
+	wait $$tile; cat $(SIGNOFF_OUT)/noc_tile.log; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/noc_tile.log || failed="$$failed noc_tile"; \
+	signoff run signoff/noc_cluster.toml --out $(SIGNOFF_OUT)/noc_cluster > $(SIGNOFF_OUT)/noc_cluster.log 2>&1 & \
+	cluster=$$!; \
+	for check in scan-shift four-state copy-ir; do \
+	    $(MAKE) $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	    tail -5 $(SIGNOFF_OUT)/$$check.log; \
+	done; \
+	wait $$cluster; cat $(SIGNOFF_OUT)/noc_cluster.log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/noc_cluster.log || failed="$$failed noc_cluster"; \
-	for check in flat-timing scan-shift four-state layout-figures copy-ir; do \
+	for check in flat-timing layout-figures; do \
 	    $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \

@@ -25,6 +25,7 @@ CENSUS_CLUSTER_STAGES := --stage floorplan $(CENSUS_CLUSTER)/2_4_scan.odb \
                          --stage cts $(CENSUS_CLUSTER)/4_1_cts.odb \
                          --stage global_route $(CENSUS_CLUSTER)/5_1_global_route.odb \
                          --stage route $(CENSUS_CLUSTER)/5_2_route.odb \
+                         --stage eco $(CENSUS_CLUSTER)/5_3_eco.odb \
                          --stage final $(CENSUS_CLUSTER)/final/6_final.odb
 
 .PHONY: cell-census cell-census-tile cell-census-cluster

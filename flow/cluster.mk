@@ -82,7 +82,15 @@ $(eval $(call cluster_backend_stage,cluster-global-route,5_1_global_route.odb,cl
 CLUSTER_ROUTE_SETUP_LIMIT ?= 10
 CLUSTER_ROUTE_RUN := ROUTE_SETUP_LIMIT=$(CLUSTER_ROUTE_SETUP_LIMIT) NUM_CORES=8
 $(eval $(call cluster_backend_stage,cluster-route,5_2_route.odb,cluster_route.tcl,5_1_global_route.odb,,$(CLUSTER_ROUTE_RUN)))
-$(eval $(call cluster_backend_stage,cluster-final,final/6_final.odb,cluster_final.tcl,5_2_route.odb))
+# Hold ECO on the routed database: changes chosen on extracted parasitics (the limits are in the configuration),
+# then made with an incremental route. The second stage reads the routed database as well as the changes.
+CLUSTER_ECO_LIMITS := $(FLOW_ROOT)/flow/noc_cluster/eco.mk
+include $(CLUSTER_ECO_LIMITS)
+CLUSTER_ECO_RUN := ECO_CHANGES=$(CLUSTER_BUILD)/eco_changes.tcl ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+                   ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)
+$(eval $(call cluster_backend_stage,cluster-eco-changes,eco_changes.tcl,cluster_eco.tcl,5_2_route.odb,$(CLUSTER_ECO_LIMITS),$(CLUSTER_ECO_RUN)))
+$(eval $(call cluster_backend_stage,cluster-eco,5_3_eco.odb,cluster_eco_apply.tcl,eco_changes.tcl,$(CLUSTER_BUILD)/5_2_route.odb,$(CLUSTER_ECO_RUN) NUM_CORES=8))
+$(eval $(call cluster_backend_stage,cluster-final,final/6_final.odb,cluster_final.tcl,5_3_eco.odb))
 
 # GDS
 # The flow's KLayout merge streams the final DEF with the kit's cells and the routed tile's GDS. Its layer file finds

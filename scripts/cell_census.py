@@ -22,7 +22,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 
 # Logic classes by instance name, first match wins. The names are those that OpenROAD and the flow's scripts give.
 NAME_CLASSES = [
-    (re.compile(r"^hold\d+$"), "hold buffer"),
+    (re.compile(r"^hold\d+$|^eco_hold_\d+$"), "hold buffer"),
     (re.compile(r"^(rebuffer|split)\d+$"), "setup repair buffer"),
     (re.compile(r"^(clone|gate_clone)\d+$"), "setup repair clone"),
     (re.compile(r"^(input|output)\d+$|^input_scan_in_8$"), "port buffer"),

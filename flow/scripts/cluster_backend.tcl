@@ -6,6 +6,26 @@ set ::env(CLUSTER_SLOW_LIBS) [concat $::env(WC_NLDM_LIB_FILES) $::env(CLUSTER_VI
 set ::env(CLUSTER_FAST_LIBS) [concat $::env(BC_NLDM_LIB_FILES) $::env(CLUSTER_VIEWS)/noc_tile_fast.lib]
 set corners {slow CLUSTER_SLOW_LIBS fast CLUSTER_FAST_LIBS}
 
+# The routed database with the libraries of both corners, for the stages after detailed routing
+proc open_routed {odb} {
+    read_corners
+    read_db $::build/$odb
+    set_layers
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Extracted parasitics written to a SPEF file and read for both corners: the kit has one set of extraction rules, so
+# one extraction serves the slow and the fast corner. Extraction drops the router's patches from the database, so a
+# stage writes its database before this.
+proc read_extracted {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner [dict keys $::corners] {
+        read_spef -corner $corner $spef
+    }
+}
+
 # The tile's insertion delay in ps at one corner, midway between its model's shortest and longest rising clock path
 proc tile_insertion {corner} {
     set file [open $::env(CLUSTER_VIEWS)/noc_tile_$corner.lib]

@@ -1,7 +1,6 @@
 # Final cluster database, DEF, netlist, parasitics and constraints, with timing on extracted parasitics
 source $::env(FLOW_SCRIPTS)/cluster_backend.tcl
-read_corners
-read_db $build/5_2_route.odb
+open_routed 5_3_eco.odb
 set final $build/final
 file mkdir $final
 
@@ -22,13 +21,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $final/6_final.v
 
 # Parasitics
-# The kit has one set of extraction rules, so one extraction serves the slow and the fast corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final/6_final.spef
-foreach corner [dict keys $corners] {
-    read_spef -corner $corner $final/6_final.spef
-}
+read_extracted $final/6_final.spef
 
 # Timing on extracted parasitics, and the constraints as read against this tree
 read_backend_constraints 1

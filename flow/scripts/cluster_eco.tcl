@@ -93,7 +93,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
 report_figures "after the swaps"
 
 # Delay buffers
-set buffer_cell [get_lib_cells $::env(ECO_HOLD_BUFFER)]
+set buffer_cell [lindex [get_lib_cells $::env(ECO_HOLD_BUFFER)] 0]
 set buffers {}
 set unmended {}
 set count 0
@@ -112,18 +112,17 @@ foreach path [hold_paths] {
         set y [$box yMin]
     }
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    # insert_buffer appends a number to the names that it is given, and returns the new instance.
     set name eco_hold_$count
-    insert_buffer -buffer_cell $buffer_cell -load_pins [list $endpoint] -location $location \
-        -buffer_name $name -net_name ${name}_net
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $endpoint] -location $location \
+                    -buffer_name $name -net_name ${name}_net]
     incr count
-    if {[$block findInst $name] eq "NULL"} {
-        error "insert_buffer did not make $name"
-    }
+    set made [[sta::sta_to_db_inst $buffer] getName]
     set hold [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
     if {$setup < $floor} {
         # A buffer that breaks setup is taken out again, and the endpoint is listed as not mended.
-        remove_buffers $name
+        remove_buffers $made
         lappend unmended $endpoint_name
         puts [format "%s: a buffer leaves setup at %.1f ps, below the floor; not mended" $endpoint_name $setup]
         continue

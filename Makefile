@@ -63,17 +63,20 @@ signoff-cluster: cluster-final cluster-gds
 # Sign-off of the whole design from a clean checkout: both levels to GDS, the ECO stages of both included, the sign-off
 # run of the tile and then of the cluster, then the own checks. The tile's sign-off run goes alongside the cluster's
 # build, and the scan shift, four-state and copy IR checks alongside the cluster's sign-off run; flat timing and the
-# layout figures read the parasitics of both sign-off runs and come last. Every step runs, and the target fails at
-# the end unless both runs end in SIGNOFF PASS and every own check passes.
+# layout figures read the parasitics of both sign-off runs and come last. A failed build, or a tile that fails its
+# sign-off, stops the target before the cluster's sign-off; after that every step runs, and the target fails at the
+# end unless both runs end in SIGNOFF PASS and every own check passes.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
-	$(MAKE) tile-final tile-gds tile-views || failed="$$failed tile-build"; \
+	$(MAKE) tile-final tile-gds tile-views || { echo "make signoff: FAIL: tile build"; exit 1; }; \
 	signoff run signoff/noc_tile.toml --out $(SIGNOFF_OUT)/noc_tile > $(SIGNOFF_OUT)/noc_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) cluster-final cluster-gds || failed="$$failed cluster-build"; \
 	wait $$tile; cat $(SIGNOFF_OUT)/noc_tile.log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/noc_tile.log || failed="$$failed noc_tile"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed; the cluster's sign-off and the own checks not run"; \
+	    exit 1; fi; \
 	signoff run signoff/noc_cluster.toml --out $(SIGNOFF_OUT)/noc_cluster > $(SIGNOFF_OUT)/noc_cluster.log 2>&1 & \
 	cluster=$$!; \
 	for check in scan-shift four-state copy-ir; do \

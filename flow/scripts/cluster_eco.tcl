@@ -97,9 +97,13 @@ set buffer_cell [lindex [get_lib_cells $::env(ECO_HOLD_BUFFER)] 0]
 set buffers {}
 set unmended {}
 set count 0
-foreach path [hold_paths] {
-    set endpoint [get_property $path endpoint]
-    set endpoint_name [get_full_name $endpoint]
+# The endpoints are listed by name first: a path found before a buffer goes in is no longer valid after it.
+set endpoint_names [lmap path [hold_paths] {get_full_name [get_property $path endpoint]}]
+foreach endpoint_name $endpoint_names {
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {![llength $endpoint]} {
+        set endpoint [get_ports $endpoint_name]
+    }
     if {[get_property $endpoint is_port]} {
         lappend unmended $endpoint_name
         continue

@@ -85,3 +85,11 @@ cluster_closure,noc_cluster,clock_tree,4.7,0.0,3.3,,,2745.0
 cluster_closure,noc_cluster,global_route,15.5,0.0,7.8,0,,2818.6
 cluster_closure,noc_cluster,final,35.2,0.0,-3.8,0,0,2818.6
 cluster_closure_signoff,noc_cluster,signoff,35.0,0.0,-3.8,0,0,2818.6
+release_1,noc_tile,final,2.4,0.0,0.1,0,0,5948.0
+release_1_signoff,noc_tile,signoff,2.4,0.0,0.1,0,0,5948.0
+release_1,noc_cluster,clock_tree,4.7,0.0,3.3,,,2744.9
+release_1,noc_cluster,global_route,15.7,0.0,7.6,0,,2817.7
+release_1,noc_cluster,route,35.6,0.0,-4.9,0,0,2817.7
+release_1,noc_cluster,eco,,,,,0,2818.6
+release_1,noc_cluster,final,5.6,0.0,4.7,0,0,2818.6
+release_1_signoff,noc_cluster,signoff,6.3,0.0,4.8,0,0,2818.6

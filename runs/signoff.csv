@@ -16,19 +16,19 @@ noc_cluster,bench_peak_end_ns,13116.3
 noc_cluster,bench_peak_start_ns,10554.3
 noc_cluster,bench_stream_flits_per_kcycle,714
 noc_cluster,bench_tile_flits_per_kcycle,4000
-noc_cluster,cell_area_um2,2818.61
+noc_cluster,cell_area_um2,2818.62
 noc_cluster,core_area_um2,116997
 noc_cluster,die_area_um2,117022
 noc_cluster,excepted_endpoints,912
 noc_cluster,exceptions,20
-noc_cluster,hold_slack_ns,-0.003766
+noc_cluster,hold_slack_ns,0.004804
 noc_cluster,max_delays_ns,0.833
 noc_cluster,period_ns,0.833
-noc_cluster,power_mw,176.755
-noc_cluster,setup_slack_ns,0.035036
+noc_cluster,power_mw,176.754
+noc_cluster,setup_slack_ns,0.006261
 noc_cluster,synth_cells,9017
 noc_cluster,timed_endpoints,30008
-noc_cluster,wire_length_um,246821
+noc_cluster,wire_length_um,246847
 noc_tile,bench_aligned_be_hop_cycles,3
 noc_tile,bench_aligned_be_quiet_flits,16
 noc_tile,bench_aligned_east_to_north_flits_per_frame,2

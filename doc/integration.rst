@@ -302,7 +302,8 @@ chains are in the table Cluster figures below.
 Figures
 ~~~~~~~
 
-The tile passed sign-off in run ``tile_closure_2`` (commit ``066e4f4``).
+The tile passed sign-off in run ``tile_closure_2`` (commit ``066e4f4``), and again, with the same figures, when run
+``release_1`` rebuilt it from an empty build folder.
 
 ==================================  ======================  ==============================
 Tile figure                         Limit                   Run ``tile_closure_2``
@@ -317,7 +318,7 @@ Clock insertion delay, SS           under 200 ps            189 ps
 Power at the peak workload                                  19.54 mW
 ==================================  ======================  ==============================
 
-The cluster's figures come from its final run.
+The cluster's figures come from run ``release_1``, after its hold ECO, and its sign-off run with ``--record``.
 
 .. list-table:: Cluster figures
    :header-rows: 1
@@ -325,44 +326,51 @@ The cluster's figures come from its final run.
 
    * - Figure
      - Limit
-     - Result
+     - Run ``release_1``
    * - Die size
      - at most 117,500 um2
-     - see README
+     - 128.094 x 913.566 um, 117,022 um2
    * - Top cells
      - about 14,000 planned, at most 28,000
-     - see README
+     - 22,133
    * - Setup and hold at sign-off, both modes, every corner
      - 0
-     - see README
+     - setup +6.3 ps (SS), hold +4.8 ps (FF)
    * - IR drop at the worst copy, 1.25 times peak power: total, tile part, top part
      - 21, 2.625 and 18.375 mV
-     - see README
+     - 8.93, 1.75 and 7.43 mV (copy 0, VDD)
    * - Power at the peak workload
      -
-     - see README
+     - 176.75 mW
    * - Scan chain lengths, chains 0 to 8
      -
-     - see README
+     - 9,093 flops in chains 0 to 6, 9,092 in chain 7, 108 in chain 8
    * - Sign-off verdict
      - SIGNOFF PASS
-     - see README
+     - SIGNOFF PASS
 
 Items not signed off
 ~~~~~~~~~~~~~~~~~~~~
 
-The cluster is signed off once its final run gives SIGNOFF PASS and the project's own checks on it pass: flat timing
-across the hierarchy with every copy's netlist (``make flat-timing``), the IR drop at every copy (``make copy-ir``), the
-scan shift simulation through every chain (``make scan-shift``) and the four-state simulation (``make four-state``).
-Until then each miss stands with its figure in the sign-off pending list, and the README gives the state of each. The
-hand-off itself leaves these open:
+Both levels give SIGNOFF PASS in run ``release_1``, and the README gives the state of the project's own checks
+(flat timing across the hierarchy with every copy's netlist, the IR drop at every copy, scan shift through every
+chain and the four-state simulation). The hand-off itself leaves these open:
 
 ====================================  ==============================================================================
 Item                                  State
 ====================================  ==============================================================================
 Typical timing models                 written like the others, not compared with flat timing
 Timing model of ``shift``             none, so scan shift is timed on the netlist
+Resets and straps in the models       the tool's arcs, which count the clock latency in; the model reads
+                                      ``core_rst_n`` 70 ps kinder at SS than the netlist's bound, so the chip times
+                                      resets and straps on the netlist with the cluster's SDC
 GDS and DEF                           copies of the final files, not verified again by the hand-off
 Cluster abstract                      read and linked in OpenROAD and OpenSTA, not used to place or route a chip
-Express links over the copies         no route, since the cluster's abstract blocks the reserved M6 bands
+Express links over the copies         not offered: the cluster's abstract blocks every layer over its outline, the
+                                      reserved M6 bands included, although the cluster's own M6 wire is 1,035 um in
+                                      all (the clock spine's branches among it); an abstract that opens the free band
+                                      tracks is not written
+Cross-link inputs into the copies     about 10 ps between setup (+6.3 ps at SS) and hold at the 420 ps budget, after
+                                      the ECO's delay buffers (``runs/cluster_eco.rst``): the chip's cross links must
+                                      keep the budget's minimum delay of 0 as well as its maximum
 ====================================  ==============================================================================

@@ -80,8 +80,8 @@ in the SS cell                                                 with a few more a
 The LEF files read without a warning. The check also holds the abstract, the three models and the netlist to one set
 of 5,517 ports with the same directions (the models add ``VDD`` and ``VSS`` as plain inputs, which
 ``write_timing_model`` takes from the database's supply ports), the abstract's outline to the die
-(127.824 x 911.952 um), and the hand-off tile abstract to the tile master inside the cluster's final database, shape
-by shape (1,361 shapes). The last one is the abstract that placed the cluster: ``make cluster-floorplan`` reads it in
+(128.094 x 913.566 um on the final database), and the hand-off tile abstract to the tile master inside the cluster's final database, shape
+by shape (1,397 shapes on the final database). The last one is the abstract that placed the cluster: ``make cluster-floorplan`` reads it in
 ``flow/scripts/cluster_floorplan.tcl`` (``read_netlist $::env(CLUSTER_VIEWS)/noc_tile.lef``), and ``CLUSTER_VIEWS``
 is ``build/tile_backend/views``, the folder that ``make tile-handoff`` copies from.
 
@@ -94,42 +94,65 @@ kinder) and the pin. A kinder figure anywhere by more than 0.01 ps fails, and so
 and the model does not. Straps and resets are listed but not judged: the cluster bounds them only by
 ``set_max_delay -ignore_clock_latency``, and a model folds the clock latency into its arcs.
 
+Results on the final databases (run ``release_1``)
+-------------------------------------------------
+
+``make -j3 handoff`` ran on the final databases of run ``release_1`` (commit ``ccec709``), the tile and the cluster
+that both sign-off runs passed, in a second checkout whose build folder held hard links to that run's files, so that
+its rules found every stage done and built only the views::
+
+    READ CHECK PASS: 3 sessions, 0 failures, 52 s
+    MODEL CHECK PASS: 2 corners, 0 failures, 420 s
+    make handoff: PASS, views of both levels in .../build/handoff
+
+The read check found the three models and the abstract with the 5,517 ports of the netlist (the models add ``VDD``
+and ``VSS``), the abstract's outline equal to the die (128.094 x 913.566 um), every path through the model at each
+corner (5,397 setup and 5,385 hold paths), and the hand-off tile abstract equal to the tile master of the cluster's
+database shape by shape (1,397 shapes). Its only warnings were the two kinds of the kit's Liberty in the table above.
+
+The model check, most that the model is kinder than flat in ps (model slack less flat slack; negative is safe), with
+the port where it lies:
+
+=============  =======================  =====  ==========================  =====  ==========================
+Group          Check                    SS     Port                        FF     Port
+=============  =======================  =====  ==========================  =====  ==========================
+column         setup                    -1.05  ``col_south_in_flit[143]``  -0.92  ``col_south_in_flit[143]``
+column         hold                     -0.97  ``col_north_in_flit[128]``  -1.12  ``col_north_in_flit[8]``
+column         clock to output max      -0.68  ``col_south_out_flit[20]``  -0.70  ``col_north_out_flit[17]``
+column         clock to output min      -0.52  ``col_south_out_flit[10]``  -0.45  ``col_north_out_flit[100]``
+cross          setup                    -0.46  ``cross_out_credit[10]``    -0.73  ``cross_out_credit[14]``
+cross          hold                     -0.95  ``cross_in_flit[569]``      -1.12  ``cross_in_flit[569]``
+cross          clock to output max      -0.66  ``cross_out_flit[1070]``    -0.67  ``cross_out_flit[909]``
+cross          clock to output min      -0.32  ``cross_out_flit[529]``     -0.24  ``cross_out_flit[102]``
+endpoint       setup                    -1.01  ``endpoint_out_credit[4]``  -0.88  ``endpoint_in_flit[995]``
+endpoint       hold                     -0.98  ``endpoint_in_flit[243]``   -1.08  ``endpoint_in_flit[420]``
+endpoint       clock to output max      -0.68  ``endpoint_out_flit[1054]`` -0.70  ``endpoint_out_flit[805]``
+endpoint       clock to output min      -0.52  ``endpoint_out_flit[1000]`` -0.44  ``endpoint_in_credit[6]``
+configuration  setup                    -1.22  ``ahb_hsel``                -0.93  ``ahb_htrans[1]``
+configuration  hold                     -0.90  ``ahb_haddr[5]``            -1.02  ``ahb_hwdata[22]``
+configuration  clock to output max      -0.62  ``ahb_hrdata[26]``          -0.65  ``ahb_hreadyout``
+configuration  clock to output min      -0.55  ``ahb_hrdata[3]``           -0.46  ``ahb_hrdata[0]``
+scan           setup                    -1.14  ``scan_in[1]``              -0.94  ``scan_in[6]``
+scan           hold                     -0.97  ``scan_in[8]``              -1.11  ``scan_in[8]``
+scan           clock to output max      -0.63  ``scan_out[8]``             -0.66  ``scan_out[8]``
+scan           clock to output min      -0.52  ``scan_out[3]``             -0.44  ``scan_out[1]``
+resets         setup, not judged        69.99  ``core_rst_n``              42.75  ``core_rst_n``
+straps         setup, not judged        355.1  ``cluster_row[5]``          245.7  ``cluster_row[6]``
+=============  =======================  =====  ==========================  =====  ==========================
+
+The resets and straps are bounded only by ``set_max_delay`` without clock latency, and their model arcs are the
+tool's, which count the latency in. So the model reads ``core_rst_n`` 70 ps kinder at SS than the flat view's bound
+does: the chip should time the resets and straps on the netlist with the cluster's SDC, as it does scan shift, and
+not through the model.
+
 Results on the earlier databases
 --------------------------------
 
-The views and both checks ran on copies of the final databases that stood in ``build/`` before the current rebuild
-(tile final of 15:57, cluster final of 18:12, the design of commit ``39816eb``), with the make rules of
-``flow/handoff.mk`` pointed at the copies. The read check passed in 45 s. Each model check took about 240 s.
+The method was developed on copies of the final databases that stood in ``build/`` before the closure rebuild (tile
+final of 15:57, cluster final of 18:12, the design of commit ``39816eb``), with the make rules of
+``flow/handoff.mk`` pointed at the copies. The read check passed in 45 s there. Each model check took about 240 s.
 
-Worst model less flat slack in ps, with the models that ``write_timing_model`` gives alone and with the method above
-(``handoff_timing_model.tcl``). Negative is safe.
-
-=============  =======================  ========  ========  ========  ========
-Group          Check                    SS tool   SS now    FF tool   FF now
-=============  =======================  ========  ========  ========  ========
-column         setup                    12.18     SSCOLS    8.65      -0.40
-column         hold                     16.67     SSCOLH    9.56      -0.63
-column         clock to output max      -6.04     SSCOLM    -4.27     -0.70
-column         clock to output min      27.51     SSCOLN    15.75     -0.43
-cross          setup                    11.98     SSCRS     8.52      -0.21
-cross          hold                     29.51     SSCRH     16.21     -0.63
-cross          clock to output max      -21.54    SSCRM     -10.84    -0.67
-cross          clock to output min      35.62     SSCRN     20.17     -0.23
-endpoint       setup                    27.85     SSENS     17.69     -0.41
-endpoint       hold                     30.55     SSENH     18.72     -0.61
-endpoint       clock to output max      -7.99     SSENM     -4.25     -0.70
-endpoint       clock to output min      27.36     SSENN     15.78     -0.44
-configuration  setup                    12.62     SSCFS     7.00      -0.38
-configuration  hold                     9.69      SSCFH     4.73      -0.58
-configuration  clock to output max      -8.85     SSCFM     -4.46     -0.72
-configuration  clock to output min      22.14     SSCFN     12.23     -0.40
-scan           setup                    12.92     SSSCS     8.79      -0.48
-scan           hold                     16.87     SSSCH     9.66      -0.64
-scan           clock to output max      -7.60     SSSCM     -4.61     -0.70
-scan           clock to output min      25.47     SSSCN     14.62     -0.41
-=============  =======================  ========  ========  ========  ========
-
-With the tool's models alone the check failed on 30 items, for example::
+On those databases, with the tool's models alone, the check failed on 30 items, for example::
 
     SS endpoint setup: model kinder by 27.85 ps at frame_start (flat -164.3 ps, model -192.1 ps)
     SS cross clock to output min: model kinder by 35.62 ps at cross_out_flit[2] (flat 481.1 ps, model 516.8 ps)
@@ -155,7 +178,8 @@ Run  Models                                                       Setup   Hold  
 3    as 2 without ``set_load`` in the model's constraints          2.31    0.25   35.62
 4    the tile's method with capacitance ranges on the inputs       0.04   -0.47   -0.32
 5    as 4 with a data slew point at 65 ps                          0.04   -0.47   -0.32
-6    as 4 with 1 ps on the check arcs                             SSLAST  SSLASTH SSLASTN
+6    as 4 with 1 ps on the check arcs (final databases of         -0.46   -0.90   -0.32
+     run ``release_1``, judged groups)
 ===  ===========================================================  ======  ======  ==================
 
 The hold item of run 2 was ``cross_out_credit[8]``, whose model pin carried 10.62 fF. The setup item of runs 3 to 5
@@ -185,8 +209,10 @@ Not checked
 -----------
 
 The typical models are written like the others but not compared with flat timing. There is no model for the shift
-mode, so scan shift at the chip is timed on the netlist with ``noc_cluster.shift.sdc``. The flat side of the model
-check times each copy by the tile's model, whose own accuracy is the tile's view check. The hand-off GDS and DEF are
-copies of the signed-off files and were not verified again, and the abstract was read and linked but not used to
-place or route a chip. The figures above are from the earlier databases. Those of the final design come from
-``make handoff`` and its logs in ``build/handoff/checks``.
+mode, so scan shift at the chip is timed on the netlist with ``noc_cluster.shift.sdc``, and the resets and straps are
+timed there too (above). The flat side of the model check times each copy by the tile's model, whose own accuracy is
+the tile's view check (``make view-accuracy``). The hand-off GDS and DEF are copies of the signed-off files and were
+not verified again, and the abstract was read and linked but not used to place or route a chip. The cluster's
+abstract blocks every layer over its outline, the tile's reserved M6 bands included, so no track over the cluster is
+offered to the chip, although the cluster's own M6 wire is 1,035 um in all (sign-off of run ``release_1``), the clock
+spine's branches among it. An abstract that opens the bands' free tracks is not written.

@@ -45,16 +45,26 @@ copy has an instance without a voltage, or a feed point lies under no bump of it
 Results
 -------
 
-Run ``cluster_closure``, ``make ir-maps`` on the final databases of the tile of run ``tile_closure_2`` and of the
-cluster of run ``cluster_closure``::
+Run ``release_1``, on the final databases of the tile and of the cluster after its hold ECO (``runs/cluster_eco.rst``),
+the ones that both sign-off runs passed. ``make copy-ir`` inside ``make signoff`` made the analysis, and the maps were
+drawn from it by the same script with ``--reuse``, which holds the reused analysis to the same input files::
 
-    COPY IR PASS: 8 copies, limit 21.0 mV at 1.25 times the workload power, 1615 s
+    COPY IR PASS: 8 copies, limit 21.0 mV at 1.25 times the workload power, ... 1694 s
+    python3 scripts/copy_ir.py --tile-odb build/noc_tile/final/6_final.odb \
+        --cluster-odb build/noc_cluster/final/6_final.odb --sources build/noc_cluster/reports/power_sources.toml \
+        --tile-spef build/tile_backend/final/6_final.spef --out build/own_checks_ir/copy_ir \
+        --maps build/own_checks_ir/ir_maps --reuse
+    COPY IR PASS: 8 copies, limit 21.0 mV at 1.25 times the workload power, ... 12 s
 
-:Run: ``build/own_checks_ir/copy_ir`` and ``build/own_checks_ir/ir_maps``, commit 21ec228 with local changes
-:Tile database: ``build/noc_tile/final/6_final.odb`` of 2026-12-22 23:48 UTC, sha256 061729f58838
-:Tile parasitics: ``build/tile_backend/final/6_final.spef`` of 2026-12-22 23:43 UTC, sha256 88bfa01d991c
-:Cluster database: ``build/noc_cluster/final/6_final.odb`` of 2026-12-23 01:28 UTC, sha256 8a9499f961e8
-:Feed points: ``build/noc_cluster/reports/power_sources.toml`` of 2026-12-23 00:29 UTC, sha256 c17322f728c8
+The local change of the run's checkout was ``runs/signoff.csv``, which ``signoff run --record`` had rewritten. The
+figures equal those of run ``cluster_closure`` but for the top part of copy 0 on VSS (6.81 mV, was 6.82): the ECO's
+12 buffers and 55 swaps sit in the east strip and change little of the power.
+
+:Run: ``build/own_checks_ir/copy_ir`` and ``build/own_checks_ir/ir_maps``, commit 9ac1f21 with local changes
+:Tile database: ``build/noc_tile/final/6_final.odb`` of 2026-12-23 03:33 UTC, sha256 061729f58838
+:Tile parasitics: ``build/tile_backend/final/6_final.spef`` of 2026-12-23 03:33 UTC, sha256 d1ca12c5d408
+:Cluster database: ``build/noc_cluster/final/6_final.odb`` of 2026-12-23 05:38 UTC, sha256 be1b37e0496c
+:Feed points: ``build/noc_cluster/reports/power_sources.toml`` of 2026-12-23 04:01 UTC, sha256 c17322f728c8
 :Activity: ``workload`` test of the tile testbench on the tile netlist, 1280 cycles from cycle 470, 392.760 to 1459.000 ns of simulated time, 4000 flits per 1000 cycles
 :Power: 20.36 mW a tile, 37.44 mW for the top, 200.4 mW in all, analysed at 1.25 times (250.4 mW)
 :Worst copy: u_tile_0
@@ -64,7 +74,7 @@ Copy  Net  Drop  Worst cell in  Worst cell in     Tile  Top   Bump offset     Re
            (mV)  the copy (um)  the cluster (um)  part  part  (um)
 ====  ===  ====  =============  ================  ====  ====  ==============  ======
 0     VDD  8.93  90.9, 49.4     107.0, 853.1      1.75  7.43  16.128, 3.712   ok
-0     VSS  8.45  79.9, 101.0    96.0, 904.7       1.71  6.82  16.128, 3.712   ok
+0     VSS  8.45  79.9, 101.0    96.0, 904.7       1.71  6.81  16.128, 3.712   ok
 1     VDD  8.74  99.8, 57.5     115.9, 747.6      1.75  7.64  16.128, 40.048  ok
 1     VSS  7.03  79.9, 101.0    96.0, 791.0       1.71  5.68  16.128, 40.048  ok
 2     VDD  8.15  99.9, 65.1     116.0, 641.5      1.75  7.13  16.128, 26.384  ok

@@ -274,3 +274,63 @@ the tile's placement differs from the one the back end routed, when a table line
 instance fits no class. We saw each of the first, second, third and last fail once, on a missing route database, a
 route database from an earlier run, the cluster's placement given as the tile's, and a database with one added buffer
 named ``mystery_0``.
+
+
+Final databases (run ``release_1``)
+-----------------------------------
+
+``make cell-census`` on the databases of run ``release_1`` (the tile rebuilt at ``c36dc28``, the cluster at
+``ccec709`` with its hold ECO), the ones that both sign-off runs passed. The sections above are of the earlier runs
+that they name. The two tables are copied from the census's ``census.txt`` of each level (``build/census``), which
+``scripts/cell_census.py`` writes.
+
+The tile places at 29,655 logic instances and ends at 33,313 (+3,658): 1,285 clock tree cells, 2,359 hold buffers and
+15 setup repair cells, and no cell from the scan enable's repair in placement, which the earlier record found and the
+flow's constraints no longer ask for.
+
+==========================  =========  ============  ======  ======  =====  ============  =====  =====  =====  ==============
+class                       floorplan  global_place  repair  placed  cts    global_route  route  eco    final  final - placed
+==========================  =========  ============  ======  ======  =====  ============  =====  =====  =====  ==============
+synthesized logic           29572      26647         26647   26647   26647  26647         26647  26647  26647  +0            
+tie cell                    149        141           141     141     141    141           141    141    141    +0            
+clock gate                  48         48            48      48      48     48            48     48     48     +0            
+clock tree buffer (CTS)     0          0             0       0       1274   1274          1274   1274   1274   +1274         
+clock tree dummy load       0          0             0       0       5      5             5      5      5      +5            
+clock buffer (flow script)  0          0             0       0       6      6             6      6      6      +6            
+port buffer                 0          1255          1255    1255    1255   1255          1255   1255   1255   +0            
+placement repair buffer     0          780           779     779     778    776           776    776    776    -3            
+electrical repair buffer    0          760           716     716     716    718           718    718    718    +2            
+reset tree buffer           0          0             68      68      68     68            68     68     68     +0            
+setup repair buffer         0          0             1       1       12     14            14     14     14     +13           
+setup repair clone          0          0             0       0       2      2             2      2      2      +2            
+hold buffer                 0          0             0       0       2076   2359          2359   2359   2359   +2359         
+tap                         750        750           750     750     750    750           750    750    750    +0            
+endcap                      746        746           746     746     746    746           746    746    746    +0            
+fill                        0          0             0       0       0      0             20828  20828  20828  +20828        
+decap                       0          0             0       0       0      0             22266  22266  22266  +22266        
+logic instances             29769      29631         29655   29655   33028  33313         33313  33313  33313  +3658         
+==========================  =========  ============  ======  ======  =====  ============  =====  =====  =====  ==============
+
+The top places at 16,141 and ends at 22,133 (+5,992): 635 clock cells, 5,231 hold buffers (12 of them from the ECO
+stage), 64 lockup latches and 62 further electrical repair buffers from the scan chain stage. The hold buffers sit on
+the inputs into the copies and on the copies' outputs into the link registers, for the reasons given above: the
+tile's models carry the true hold of the copies' inputs and their earliest clock to output.
+
+==========================  =========  ============  ======  ======  ===========  =====  ============  =====  =====  =====  ==============
+class                       floorplan  global_place  repair  placed  scan_chains  cts    global_route  route  eco    final  final - placed
+==========================  =========  ============  ======  ======  ===========  =====  ============  =====  =====  =====  ==============
+synthesized logic           9015       9015          9015    9015    9015         9015   9015          9015   9015   9015   +0            
+tie cell                    9          9             9       9       8            8      8             8      8      8      -1            
+clock tree buffer (CTS)     0          0             0       0       0            315    315           315    315    315    +315          
+clock tree dummy load       0          0             0       0       0            157    157           157    157    157    +157          
+clock buffer (flow script)  0          0             0       0       0            163    163           163    163    163    +163          
+port buffer                 0          0             5489    5489    5490         5490   5490          5490   5490   5490   +1            
+electrical repair buffer    0          0             1628    1628    1690         1690   1690          1690   1690   1690   +62           
+hold buffer                 0          0             0       0       0            4256   5219          5219   5231   5231   +5231         
+scan lockup latch           0          0             0       0       64           64     64            64     64     64     +64           
+tap                         107        107           107     107     107          107    107           107    107    107    +0            
+endcap                      13438      13438         13438   13438   13438        13438  13438         13438  13438  13438  +0            
+fill                        0          0             0       0       0            0      0             21147  21144  21144  +21144        
+decap                       0          0             0       0       0            0      0             61551  61545  61545  +61545        
+logic instances             9024       9024          16141   16141   16267        21158  22121         22121  22133  22133  +5992         
+==========================  =========  ============  ======  ======  ===========  =====  ============  =====  =====  =====  ==============

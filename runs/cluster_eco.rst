@@ -97,7 +97,25 @@ them records of the state before the ECO::
             fail setup_slack_ns: 0.006261, recorded as 0.035036 (within 0.0167)
 
 The pending row went (commit ``9ac1f21``), and the run was made again with ``--record``, which writes the new figures
-to ``runs/signoff.csv``.
+to ``runs/signoff.csv``: SIGNOFF PASS, 28 passed, record not compared (commit ``07f6c22``).
+
+A second ``make signoff`` at ``07f6c22`` ran in a second checkout whose build folder held hard links to the files of
+``release_1``, so that make found every stage done and only the sign-off runs and the own checks ran::
+
+    SIGNOFF PASS noc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS noc_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SCAN SHIFT PASS: cluster, 9 chains, 72851 scan flops, 64 lockup latches, 9393 shift cycles, 1139 s
+    FOUR-STATE PASS: 4 of 4 simulations clean, 395 s
+    COPY IR PASS: 8 copies, limit 21.0 mV at 1.25 times the workload power, ...
+    FLAT TIMING PASS: 4 sessions, 0 failures, 844 s
+    LAYOUT FIGURES PASS: 31 figures, 0 failures, 114 s
+    make signoff: PASS, both levels signed off and every own check passed
+
+Flat timing there: setup +2.4 ps at SS (inside copy 0), hold +0.1 ps at FF in ``func`` (a scan input inside copy 2)
+and +1.3 ps in ``shift`` (``cross_in_flit[863]`` into copy 5). Lock is not applicable in a clone, which has no locked
+files beside it; ``signoff run ... --only lock`` passed at both levels in the main checkout. With ``signoff/pending``
+empty (``0c6e165``), ``signoff run signoff/NAME.toml --release`` on the same build gave SIGNOFF PASS at both levels
+(tile 27 passed, cluster 29 passed).
 
 Figures
 -------

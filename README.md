@@ -53,7 +53,7 @@ gave it N/A; `signoff run ... --only lock` passed at both levels in the main che
 | Cluster static IR drop at sign-off | | 1.21% (8.46 mV) | `release_1` |
 | Static IR drop at every copy, 1.25 times peak power | 21 mV, tile part 2.625 mV | 8.93 mV worst copy (copy 0), tile part 1.75 mV, top part at most 7.64 mV, the top's own cells 9.46 mV (`make copy-ir` PASS, `runs/ir_maps.rst`) | `release_1` |
 | Tile timing models against the flat tile | never kinder | view-accuracy PASS, 15,144 arcs at SS, TT and FF | `tile_closure_2` |
-| Cluster timing models against the flat cluster | never kinder | model check PASS at SS and FF, at most 0.24 ps less kind than flat on every judged port group (`runs/handoff_views.rst`) | `release_1` |
+| Cluster timing models against the flat cluster | never kinder | model check PASS at SS and FF: on every judged port group at least 0.24 ps less kind than flat (`runs/handoff_views.rst`) | `release_1` |
 | SLVT share of cells | at most 35% | 12.8% tile, 8.0% top, 12.4% in all; copies' clock pins 6.8 ps apart at SS | `release_1` |
 | Routing, DRC and LVS | clean | 0 router markers, 0 DRC violations, LVS traced clean at both levels | both sign-off runs |
 | Channels between copies | at most 12 um | 11.874 um, pitch 113.664 um | `release_1` |

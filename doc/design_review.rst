@@ -191,8 +191,8 @@ Configuration path change
 
 The change puts a port register stage in the west strip beside each copy. A copy's ``cfg_valid``, ``cfg_write``,
 ``cfg_addr`` and ``cfg_wdata`` come from its own registers, which load only with its own access, and an access
-completes one ``clk`` cycle later than before. We worked the cases below through the changed plan and then ran each of
-them against the cluster RTL. The testbench drives the cluster at its AHB port and watches every copy's configuration
+completes one ``clk`` cycle later than before. The cases below were worked through the changed plan, and each of them
+runs against the cluster RTL. The testbench drives the cluster at its AHB port and watches every copy's configuration
 pins and reset by hierarchical reference. ``scripts/run_config_review.sh`` runs it in Icarus with the file list of
 ``design.json`` and prints one ``config-review:CN`` line with PASS or FAIL per case.
 

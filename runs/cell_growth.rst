@@ -264,10 +264,10 @@ Classes we could not tell apart
 What was run and what was not
 -----------------------------
 
-``make cell-census`` ran on the tile's build folders and on the cluster's (32 s and 25 s). We ran no timing session of
-our own. The slacks above are read from the sign-off reports of ``tile_request_skew_route`` and
+``make cell-census`` ran on the tile's build folders and on the cluster's (32 s and 25 s). No timing session of the
+census's own was run. The slacks above are read from the sign-off reports of ``tile_request_skew_route`` and
 ``cluster_grid_margins``, not from the rebuilt tile, which had no sign-off yet. The cluster rebuild that follows the
-tile was not counted, and its figures will differ. The edge band of a quarter of the die side is our own choice.
+tile was not counted, and its figures will differ. The edge band of a quarter of the die side is the census's own choice.
 
 The census fails when a stage database is missing, when a stage is older than the one before it (a mixed run), when
 the tile's placement differs from the one the back end routed, when a table line is not understood, and when an

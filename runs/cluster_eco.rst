@@ -115,7 +115,8 @@ Flat timing there: setup +2.4 ps at SS (inside copy 0), hold +0.1 ps at FF in ``
 and +1.3 ps in ``shift`` (``cross_in_flit[863]`` into copy 5). Lock is not applicable in a clone, which has no locked
 files beside it; ``signoff run ... --only lock`` passed at both levels in the main checkout. With ``signoff/pending``
 empty (``0c6e165``), ``signoff run signoff/NAME.toml --release`` on the same build gave SIGNOFF PASS at both levels
-(tile 27 passed, cluster 29 passed).
+(tile 27 passed, cluster 29 passed). After that, both sign-off runs with ``--record`` gave SIGNOFF PASS again (tile
+26 passed, cluster 28 passed, the record written and not compared) and left ``runs/signoff.csv`` as committed.
 
 Figures
 -------

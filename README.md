@@ -30,7 +30,8 @@ PASS for the tile (27 passed) and the cluster (29 passed), and flat timing, scan
 figures all PASS. The lock check needs the locked files beside the checkout, which a clone has not, so the clones' runs
 gave it N/A; `signoff run ... --only lock` passed at both levels in the main checkout. `signoff run signoff/NAME.toml
 --release` on the same build at `0c6e165`, where `signoff/pending` became empty, gave SIGNOFF PASS at both levels (tile
-27 passed, cluster 29 passed).
+27 passed, cluster 29 passed). After that, both sign-off runs with `--record` gave SIGNOFF PASS again and left
+`runs/signoff.csv` as committed.
 
 ## Targets and results
 

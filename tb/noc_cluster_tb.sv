@@ -1994,6 +1994,24 @@ module noc_cluster_tb;
     write_register(4, ERROR_WORD, 32'h0000_0020);
     check_register(4, ERROR_WORD, 32'h0000_0100);
     write_register(4, ERROR_WORD, 32'h0000_0100);
+    ahb_sync();
+
+    // Each access that ends with OKAY makes exactly one tile access, so a flag raised after a W1C write is in force
+    // stays set, whether it is raised while the transfer still waits or after it has ended. wait_access_phase(1)
+    // returns at the falling fclk edge after the first data-phase cycle; by the access timing of the Interface
+    // (section Configuration port) the write is in force eight clk cycles after that cycle's end at the latest, and the
+    // earliest flit below is pushed eight clk cycles after the falling edge. The offsets run past the transfer's end.
+    for (int offset = 8; offset <= 32; offset += 2) begin
+      write_register(4, ERROR_WORD, 32'h0000_0100);
+      wait_access_phase(1);
+      wait_cycles(offset);
+      tokenless[4].push_back(make_flit(BE, 1, row + 4, other_column, random_payload()));
+      ahb_sync();
+      wait_cycles(40);
+      check_register(4, ERROR_WORD, 32'h0000_0100);
+      write_register(4, ERROR_WORD, 32'h0000_0100);
+      ahb_sync();
+    end
     bucket_depth[4][0] = 4;
     for (int connection = 0; connection < CONNECTIONS; connection++) begin
       bucket_rate[4][connection] = 256;

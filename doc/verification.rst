@@ -118,10 +118,14 @@ slot counted from ``frame_start``), the cross-link partners, and the column part
      - After a fabric reset it completes once the 64-cycle hold has passed. After a core reset it gets ERROR until the
        core is ready, and OKAY from then on.
    * - ``ahb_errors``
-     - Non-word sizes, unaligned addresses, ``ahb_haddr[15]`` set, IDLE and BUSY transfers.
+     - Non-word sizes, unaligned addresses, ``ahb_haddr[15]`` set, IDLE and BUSY transfers. Pacing, a west flit
+       without a token and a flit without a credit at copy 4. Thirteen W1C writes of a clear ``error`` bit, each
+       followed by a flit without a token at a later offset, from after the write is in force to past the
+       transfer's end.
      - Two-cycle ERROR for the faulty accesses, zero-wait OKAY for IDLE and BUSY. Every good access takes 8 or 9
        ``fclk`` cycles with its address phase (``FIGURE ahb_shortest_access_fclk_cycles`` and ``FIGURE
-       ahb_access_fclk_cycles``).
+       ahb_access_fclk_cycles``). The dropped flits set their error bits, and a bit raised after a W1C write is
+       in force reads back set.
    * - ``stale_ack``
      - A short fabric reset right after the request of a read is raised, so that the acknowledge comes after the reset
        ends.
@@ -195,9 +199,9 @@ goals          ``bench_tile_flits_per_kcycle`` at least 4000, ``bench_guarantee_
 =============  ===================================================================================================
 
 The cluster's mutants fall in the top's own modules, because the tile is a hardened block whose modules are mutated
-at the tile level. The port registers of the configuration bus changed the cluster's draw. Two survivors of it are
-left. Each changes nothing at the cluster's ports under legal stimulus, so the bench, which sees only the ports, can't
-catch it:
+at the tile level. The port registers of the configuration bus changed the cluster's draw, which left two survivors.
+One is left. It changes nothing at the cluster's ports under legal stimulus, so the bench, which sees only the ports,
+can't catch it:
 
 =========================================  ======================================================================
 Survivor                                   Why no test reaches it
@@ -207,18 +211,19 @@ AHB slave ``error_first_cycle`` stuck 0    It changes ``access_pending`` only in
                                            cycle. AHB-Lite drives ``ahb_hready`` from this slave's own
                                            ``ahb_hreadyout`` there, which is low. The two-cycle ERROR response
                                            itself is checked on every access of every run.
-Fabric side request dropped after one      The request is high in every other ``fclk`` cycle while the access
-``fclk`` cycle                             is pending. The acknowledge of the access reaches the fabric side in
-                                           a cycle with the request high, so the transfer ends normally with its
-                                           own data. A later request pulse makes the core repeat the access after
-                                           the transfer has ended, a write with the same value or a read whose
-                                           data no transfer returns. The repeat reaches the copy about twelve
-                                           ``clk`` cycles after the first access and ahead of the next
-                                           transfer's access, so it changes no register and no read data.
 =========================================  ======================================================================
 
-The first survivor was first seen at commit ``27c35eb``, the second with the port registers. The second shows only at
-the copies' configuration pins (one tile access per transfer). The sign-off command runs the bench unchanged on the
+The survivor was first seen at commit ``27c35eb``. The second survivor of the draw, the fabric side's request
+dropped after one ``fclk`` cycle (``'access_done | access_abort'`` stuck at 1), raises the request again in every other
+``fclk`` cycle while the access is pending, so the core repeats the access about twelve ``clk`` cycles after the first
+one, while the transfer still waits or just after it ends. It had been held to change no register, since a repeated
+write carries the same value. That holds for the read-write registers but not for the W1C ``error`` register: a
+repeated clear also clears a flag that was raised between the access and its repeat. The ``ahb_errors`` run now checks
+this. It writes 1 to a clear ``error`` bit of copy 4 thirteen times and sends a west flit without a token at a
+different time after each write's first data-phase cycle, from after the write is in force by the access timing of the
+Interface (section Configuration port) to past the transfer's end, and each time reads the bit back set. The mutant
+fails it at the first offset. Before that check the survivor showed only at the copies' configuration pins (one tile
+access per transfer). The sign-off command runs the bench unchanged on the
 mutated design, which it writes out with other instance names, and its design check rejects a bench that reaches
 inside the design, so the bench itself watches only the cluster's ports. The configuration port monitor (section
 Configuration port monitor), bound to every copy over the same bench runs, fails on this mutant in all ten runs, but the
@@ -237,11 +242,12 @@ The latest mutants checks (``signoff run signoff/NAME.toml --only lock,design,be
 Level    Mutants caught        Control mutants       Measured at                       Wall time
 =======  ====================  ====================  ================================  ==========
 tile     30 of 30              20 of 20              ``c46b77f``                       90 s
-cluster  29 of 30              19 of 20              ``10bffce``                       140 s
+cluster  29 of 30              20 of 20              ``f74dea7``                       108 s
 =======  ====================  ====================  ================================  ==========
 
-The cluster's two misses are the survivors above, and three more control mutants were proved to change no output and
-replaced. In the tile draw the command set aside one mutant by its own rule, an inverted scan enable of an entry clock
+The cluster's miss is the survivor above, and three more control mutants were proved to change no output and
+replaced. At ``10bffce``, before the W1C check, the cluster's figures were 29 of 30 and 19 of 20, the second miss being
+the request dropped after one ``fclk`` cycle. In the tile draw the command set aside one mutant by its own rule, an inverted scan enable of an entry clock
 gate that shows only in scan mode, and drew another in its place.
 
 Coverage is measured with ``signoff run signoff/NAME.toml --only coverage`` over every run of the level's bench. The
@@ -347,6 +353,9 @@ Run                 Accesses  OKAY  ERROR (taken before the reset)  Aborted by a
 ``test_mode``       21        21    3                               0
 ==================  ========  ====  ==============================  ==============================
 
+With the W1C check added to ``ahb_errors`` (at ``f74dea7``), that run makes 137 accesses, 137 OKAY, and every run
+passed again.
+
 We ran the script on edited copies of the RTL, each with one line changed. It failed on every one, and the monitor
 reported errors in the runs below.
 
@@ -386,9 +395,9 @@ reported errors in the runs below.
      - 10 of 10
      - 0
      - Copy 5's lines change with ``cfg_valid`` low
-   * - Survivor: fabric side request dropped after one ``fclk`` cycle
+   * - Former survivor: fabric side request dropped after one ``fclk`` cycle (with the W1C check of ``ahb_errors``)
      - 10 of 10
-     - 0
+     - 1
      - A repeated write at copy 0 with no transfer
 
 The ``core_reset`` and ``fabric_reset`` runs write no register of copies 0 to 3, so they miss the bit 24 edit. Only

@@ -98,8 +98,9 @@ Open items and known weaknesses, none of them in `signoff/pending`:
   hold the same method in two copies, and the tile's back-end stages repeat the extraction lines that the cluster's now
   share (`flow/scripts/cluster_backend.tcl`). Merging them changes the inputs of the signed-off tile's stages, so it
   waits for the next change to the tile.
-- Two cluster mutants survive (the test plan, section Sign-off checks, gives each reason); the copy port monitor catches
-  the second.
+- One cluster mutant survives, the AHB slave's `error_first_cycle` stuck at 0, which only a transfer with `ahb_hready`
+  high in the first cycle of an ERROR response could show, and AHB-Lite does not allow one (the test plan, section
+  Sign-off checks).
 
 ## Use
 

@@ -303,7 +303,9 @@ Figures
 ~~~~~~~
 
 The tile passed sign-off in run ``tile_closure_2`` (commit ``066e4f4``), and again, with the same figures, when run
-``release_1`` rebuilt it from an empty build folder.
+``release_1`` rebuilt it from an empty build folder. The release build, run ``release_2`` (one ``make signoff`` from an
+empty build folder at ``cff0ef0``), gave SIGNOFF PASS with setup +2.5 ps, hold +0.007 ps, IR drop 0.189% (1.32 mV),
+33,309 cells and 19.53 mW; the flow does not repeat a layout exactly (the README, section Status).
 
 ==================================  ======================  ==============================
 Tile figure                         Limit                   Run ``tile_closure_2``
@@ -318,41 +320,51 @@ Clock insertion delay, SS           under 200 ps            189 ps
 Power at the peak workload                                  19.54 mW
 ==================================  ======================  ==============================
 
-The cluster's figures come from run ``release_1``, after its hold ECO, and its sign-off run with ``--record``.
+The cluster's figures come from runs ``release_1`` and ``release_2``, each after its hold ECO, and their sign-off runs
+with ``--record``. The hand-off views and their checks (above) were made from ``release_1``'s databases and not again
+from ``release_2``'s.
 
 .. list-table:: Cluster figures
    :header-rows: 1
-   :widths: 44 32 24
+   :widths: 34 24 21 21
 
    * - Figure
      - Limit
      - Run ``release_1``
+     - Run ``release_2``
    * - Die size
      - at most 117,500 um2
      - 128.094 x 913.566 um, 117,022 um2
+     - the same
    * - Top cells
      - about 14,000 planned, at most 28,000
      - 22,133
+     - 21,869
    * - Setup and hold at sign-off, both modes, every corner
      - 0
      - setup +6.3 ps (SS), hold +4.8 ps (FF)
+     - setup +10.3 ps (SS), hold +4.5 ps (FF)
    * - IR drop at the worst copy, 1.25 times peak power: total, tile part, top part
      - 21, 2.625 and 18.375 mV
      - 8.93, 1.75 and 7.43 mV (copy 0, VDD)
+     - 8.92, 1.75 and 7.43 mV (copy 0, VDD)
    * - Power at the peak workload
      -
      - 176.75 mW
+     - 176.62 mW
    * - Scan chain lengths, chains 0 to 8
      -
      - 9,093 flops in chains 0 to 6, 9,092 in chain 7, 108 in chain 8
+     - the same
    * - Sign-off verdict
+     - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
 
 Items not signed off
 ~~~~~~~~~~~~~~~~~~~~
 
-Both levels give SIGNOFF PASS in run ``release_1``, and the README gives the state of the project's own checks
+Both levels give SIGNOFF PASS in runs ``release_1`` and ``release_2``, and the README gives the state of the project's own checks
 (flat timing across the hierarchy with every copy's netlist, the IR drop at every copy, scan shift through every
 chain and the four-state simulation). The hand-off itself leaves these open:
 

@@ -16,19 +16,19 @@ noc_cluster,bench_peak_end_ns,13116.3
 noc_cluster,bench_peak_start_ns,10554.3
 noc_cluster,bench_stream_flits_per_kcycle,714
 noc_cluster,bench_tile_flits_per_kcycle,4000
-noc_cluster,cell_area_um2,2818.62
+noc_cluster,cell_area_um2,2797.93
 noc_cluster,core_area_um2,116997
 noc_cluster,die_area_um2,117022
 noc_cluster,excepted_endpoints,912
 noc_cluster,exceptions,20
-noc_cluster,hold_slack_ns,0.004804
+noc_cluster,hold_slack_ns,0.004521
 noc_cluster,max_delays_ns,0.833
 noc_cluster,period_ns,0.833
-noc_cluster,power_mw,176.754
-noc_cluster,setup_slack_ns,0.006261
+noc_cluster,power_mw,176.622
+noc_cluster,setup_slack_ns,0.010314
 noc_cluster,synth_cells,9017
 noc_cluster,timed_endpoints,30008
-noc_cluster,wire_length_um,246847
+noc_cluster,wire_length_um,246938
 noc_tile,bench_aligned_be_hop_cycles,3
 noc_tile,bench_aligned_be_quiet_flits,16
 noc_tile,bench_aligned_east_to_north_flits_per_frame,2
@@ -176,15 +176,15 @@ noc_tile,bench_window_legal_east_owned_slots,22
 noc_tile,bench_window_legal_shortfall_flits,0
 noc_tile,bench_window_legal_south_owned_slots,32
 noc_tile,bench_workload_gt_hop_cycles,3
-noc_tile,cell_area_um2,5948.03
+noc_tile,cell_area_um2,5947.56
 noc_tile,core_area_um2,10142.5
 noc_tile,die_area_um2,10361.2
 noc_tile,excepted_endpoints,0
 noc_tile,exceptions,2
-noc_tile,hold_slack_ns,6.7e-05
+noc_tile,hold_slack_ns,7e-06
 noc_tile,period_ns,0.833
-noc_tile,power_mw,19.5383
-noc_tile,setup_slack_ns,0.002407
+noc_tile,power_mw,19.5326
+noc_tile,setup_slack_ns,0.002515
 noc_tile,synth_cells,29621
 noc_tile,timed_endpoints,36000
-noc_tile,wire_length_um,233068
+noc_tile,wire_length_um,233044

@@ -9,64 +9,60 @@ deficit, credit-based links with ready lines, and token pacing of 16 connections
 
 ![Routed noc_cluster](runs/cluster_routed.png)
 
-The routed cluster of run `release_1`, from its merged GDS: the eight copies in one column, the west strip (AHB
+The routed cluster of run `release_2`, from its merged GDS: the eight copies in one column, the west strip (AHB
 slave, clock spine, configuration bus and its port registers) on the left and the cross-link strip on the right. The
 routed tile is in `runs/tile_routed.png`.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the commit that carries this README, tagged `v1.0`. It is signed off: both levels give SIGNOFF PASS in
-run `release_1`, `make signoff` passed with every own check on that run's files, and `signoff/pending` is empty.
+Release 1.0.1 is the commit that carries this README, tagged `v1.0.1`. It is signed off: one uninterrupted `make
+signoff` in a fresh clone at `cff0ef0` with an empty build folder (run `release_2`, `runs/release_2.rst`) built both
+levels from synthesis to GDS, gave SIGNOFF PASS for the tile (27 passed) and the cluster (29 passed), and passed every
+own check: flat timing, scan shift, four-state, copy IR and layout figures. `signoff/pending` is empty. Both sign-off
+runs with `--record` on that build then gave SIGNOFF PASS again and wrote `runs/signoff.csv`. The lock check needs the
+locked files beside the checkout, which a clone has not, so the clone's runs gave it N/A; `signoff run ... --only lock`
+passes at both levels in the main checkout. Between release 1.0 (tag `v1.0`, `5d20f7e`) and `cff0ef0` only the cluster
+bench (a W1C check in `ahb_errors`, which catches one more mutant) and documents changed.
 
-Run `release_1` built both levels with `make` from an empty build folder in a fresh clone: the tile from synthesis at
-`c36dc28`, with the same figures as its run `tile_closure_2`, then the cluster, whose new hold ECO stage on the routed
-database came in while the cluster's first stages ran (`8114ac4` to `ccec709`; the clone took each commit before the
-stage that it changes started). That first `make signoff` (at `ccec709`) gave SIGNOFF PASS for the tile and failed the
-cluster only on two records of the state before the ECO, the pending hold row and the recorded setup figure. With the
-row gone, `signoff run signoff/noc_cluster.toml --record` gave SIGNOFF PASS (28 passed) and wrote `runs/signoff.csv`
-(`07f6c22`). A second `make signoff` (at `07f6c22`), in a second checkout whose build folder held hard links to the
-run's files so that make found every stage done, ran both sign-off runs and every own check again and passed: SIGNOFF
-PASS for the tile (27 passed) and the cluster (29 passed), and flat timing, scan shift, four-state, copy IR and layout
-figures all PASS. The lock check needs the locked files beside the checkout, which a clone has not, so the clones' runs
-gave it N/A; `signoff run ... --only lock` passed at both levels in the main checkout. `signoff run signoff/NAME.toml
---release` on the same build at `0c6e165`, where `signoff/pending` became empty, gave SIGNOFF PASS at both levels (tile
-27 passed, cluster 29 passed). After that, both sign-off runs with `--record` gave SIGNOFF PASS again and left
-`runs/signoff.csv` as committed.
+Release 1.0 was built in run `release_1` (`runs/cluster_eco.rst`): a `make` from an empty build folder while the
+cluster's ECO stages were being added, whose sign-off passed after one record was updated, and a second `make signoff`
+on that run's files. The same commands do not give the same layout twice: `release_2` differs from `release_1` from the
+tile's clock tree stage on (two cells mirrored differently), and its figures below differ by a few ps and cells.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 27 checks | `release_1` (both `make signoff` runs) |
-| Cluster sign-off | SIGNOFF PASS | PASS, 29 checks | `release_1` (second `make signoff`) |
-| Tile instances (no taps, endcaps, fill) | about 28,000 | 29,621 synthesized, 33,313 routed | `release_1` |
-| Top instances | about 14,000 | 16,141 placed, 22,133 routed | `release_1` |
-| Tile utilization | 52% square at floorplan | 45.6% of the core at floorplan, 54% placed, 59.1% routed | `tile_closure_2` (`release_1` routed the same cell count and area) |
-| Tile die | at most 10,400 um2 | 101.79 um square, 10,361 um2 | `release_1` |
-| Cluster die | at most 117,500 um2 | 128.094 x 913.566 um, 117,022 um2 | `release_1` |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 checks | `release_2` |
+| Cluster sign-off | SIGNOFF PASS | PASS, 29 checks | `release_2` |
+| Tile instances (no taps, endcaps, fill) | about 28,000 | 29,621 synthesized, 33,309 routed | `release_2` |
+| Top instances | about 14,000 | 21,869 routed (`release_2`); 16,141 placed and 22,133 routed in `release_1` (`runs/cell_growth.rst`) | `release_2`, `release_1` |
+| Tile utilization | 52% square at floorplan | 45.6% of the core at floorplan, 54% placed, 59.1% routed | `tile_closure_2` (`release_2`: 58.6% routed) |
+| Tile die | at most 10,400 um2 | 101.79 um square, 10,361 um2 | `release_2` |
+| Cluster die | at most 117,500 um2 | 128.094 x 913.566 um, 117,022 um2 | `release_2` |
 | Tile flits per 1000 cycles, peak workload | at least 4000 | 4000 (tile bench), 4000 at the lowest tile (cluster bench) | both sign-off runs |
 | Guarantee shortfall, peak workload | 0 | 0 at both levels | both sign-off runs |
-| Tile setup and hold, both modes, SS, TT and FF | 0 | setup +2.4 ps (SS), hold +0.07 ps (FF) | `release_1` |
-| Cluster setup and hold, both modes, SS, TT and FF | 0 | setup +6.3 ps (SS); hold +4.8 ps (FF), +26.3 ps (SS) | `release_1` |
+| Tile setup and hold, both modes, SS, TT and FF | 0 | setup +2.5 ps (SS), hold +0.007 ps (FF) | `release_2` |
+| Cluster setup and hold, both modes, SS, TT and FF | 0 | setup +10.3 ps (SS); hold +4.5 ps (FF), +31.4 ps (SS) | `release_2` |
 | Tile clock insertion delay | under 200 ps | 189.0 ps mean at SS, 125.7 ps at FF | `tile_closure_2` |
 | Tile port register skew | 5% of the period (41.65 ps) | 24.3 ps | `tile_closure_2` |
-| Tile static IR drop at peak power | 0.3% (tile share) | 0.189% (1.33 mV) | `release_1` |
-| Cluster static IR drop at sign-off | | 1.21% (8.46 mV) | `release_1` |
-| Static IR drop at every copy, 1.25 times peak power | 21 mV, tile part 2.625 mV | 8.93 mV worst copy (copy 0), tile part 1.75 mV, top part at most 7.64 mV, the top's own cells 9.46 mV (`make copy-ir` PASS, `runs/ir_maps.rst`) | `release_1` |
+| Tile static IR drop at peak power | 0.3% (tile share) | 0.189% (1.32 mV) | `release_2` |
+| Cluster static IR drop at sign-off | | 1.21% (8.45 mV) | `release_2` |
+| Static IR drop at every copy, 1.25 times peak power | 21 mV, tile part 2.625 mV | 8.92 mV worst copy (copy 0), tile part 1.75 mV, top part at most 7.60 mV, the top's own cells 9.46 mV (`make copy-ir` PASS); maps of `release_1` in `runs/ir_maps.rst` | `release_2` |
 | Tile timing models against the flat tile | never kinder | view-accuracy PASS, 15,144 arcs at SS, TT and FF | `tile_closure_2` |
-| Cluster timing models against the flat cluster | never kinder | model check PASS at SS and FF: on every judged port group at least 0.24 ps less kind than flat (`runs/handoff_views.rst`) | `release_1` |
-| SLVT share of cells | at most 35% | 12.8% tile, 8.0% top, 12.4% in all; copies' clock pins 6.8 ps apart at SS | `release_1` |
-| Routing, DRC and LVS | clean | 0 router markers, 0 DRC violations, LVS traced clean at both levels | both sign-off runs |
-| Channels between copies | at most 12 um | 11.874 um, pitch 113.664 um | `release_1` |
-| Flat timing of the cluster with every copy's netlist and SPEF | 0 | PASS: setup +2.4 ps (SS), hold +0.1 ps (FF, `func`), +1.3 ps (FF, `shift`); before the ECO -4.9 ps hold at FF | `release_1` |
-| Scan shift through every chain | all bits | PASS: tile 8 chains of 1,083; cluster 9 chains, 72,851 scan flops, 64 lockup latches | `release_1` |
-| Four-state reset of both levels, RTL and netlists | no unknown control output | PASS, 4 of 4 simulations | `release_1` |
-| Mutants caught (85% of 30, 70% of 20 control) | 85%, 70% | tile 100%, 100%; cluster 96.7%, 95% | both sign-off runs |
-| Line and branch coverage of the benches | 90% | 100% and 100% at both levels | both sign-off runs |
-| Power at the peak workload | | tile 19.54 mW, cluster 176.75 mW | both sign-off runs |
+| Cluster timing models against the flat cluster | never kinder | model check PASS at SS and FF: on every judged port group at least 0.24 ps less kind than flat (`runs/handoff_views.rst`); not redone on `release_2` | `release_1` |
+| SLVT share of cells | at most 35% | 12.8% tile, 8.0% top, 12.4% in all; copies' clock pins 6.5 ps apart at SS | `release_2` |
+| Routing, DRC and LVS | clean | sign-off routing rules 0 (nets with a non-default rule held to the LEF spacing), 0 DRC violations, LVS traced clean at both levels; the cluster ECO's router left 232 markers of the clock nets' double spacing (`runs/release_2.rst`) | `release_2` |
+| Channels between copies | at most 12 um | 11.874 um, pitch 113.664 um | `release_2` |
+| Flat timing of the cluster with every copy's netlist and SPEF | 0 | PASS: setup +2.5 ps (SS), hold +0.007 ps (FF, `func`), +4.0 ps (FF, `shift`); in `release_1` -4.9 ps hold at FF before the ECO | `release_2` |
+| Scan shift through every chain | all bits | PASS: cluster 9 chains, 72,851 scan flops, 64 lockup latches (`release_2`); tile 8 chains of 1,083 (`release_1`) | `release_2`, `release_1` |
+| Four-state reset of both levels, RTL and netlists | no unknown control output | PASS, 4 of 4 simulations | `release_2` |
+| Mutants caught (85% of 30, 70% of 20 control) | 85%, 70% | tile 100%, 100%; cluster 96.7%, 100% | `release_2` |
+| Line and branch coverage of the benches | 90% | 100% and 100% at both levels | `release_2` |
+| Power at the peak workload | | tile 19.53 mW, cluster 176.62 mW | `release_2` |
 
-Run names refer to the records in `runs/`: `runs/cluster_eco.rst` (run `release_1`, the cluster's ECO and both
-sign-off runs), `runs/tile_closure.rst`, `runs/cluster_closure.rst`, `runs/ir_maps.rst` and `runs/handoff_views.rst`.
+Run names refer to the records in `runs/`: `runs/release_2.rst` (run `release_2`, the release build),
+`runs/cluster_eco.rst` (run `release_1`, the cluster's ECO and both sign-off runs), `runs/tile_closure.rst`, `runs/cluster_closure.rst`, `runs/ir_maps.rst` and `runs/handoff_views.rst`.
 
 ## Status
 
@@ -87,13 +83,21 @@ Open items and known weaknesses, none of them in `signoff/pending`:
 - The cluster's abstract blocks every layer over its outline, the tile's reserved M6 bands included, so the chip gets no
   track for express links over the cluster, although the cluster's own M6 wire is 1,035 um. An abstract that opens the
   free band tracks is not written.
-- The cross-link inputs into the copies' east inputs have about 10 ps between setup (+6.3 ps at SS) and hold after the
-  ECO's buffers; the chip must keep both ends of the 420 ps budget.
+- The copies' link inputs leave little between setup and hold: in `release_1` the cross-link inputs into the copies'
+  east inputs had about 10 ps between setup (+6.3 ps at SS) and hold after the ECO's buffers; in `release_2` the
+  worst setup (+10.3 ps at SS) is an endpoint input into copy 2 and the worst hold +4.5 ps at FF. The chip must keep
+  both ends of the 420 ps budget.
 - The cluster's timing models carry the tool's arcs for the resets and straps, which are kinder than the netlist's bound
   (70 ps at `core_rst_n`, SS): time those on the netlist. The typical models are not compared with flat timing, and
   there is no model of the `shift` mode.
-- The cluster ECO's retry after DRT-1231 was needed on a trial on the tile and did not run on the cluster; it has not
-  been seen to work.
+- The cluster ECO's incremental route met DRT-1231 in `release_2`; its retry rerouted the net, but the router then
+  stopped with 232 markers, all misses of the clock nets' double spacing at 18 or 27 nm gaps (the kit's M2 spacing
+  is 18 nm), which sign-off's routing check and the DRC deck (on the windows it ran) pass. In `release_1` the same
+  stage routed to 0 markers. The ECO stage does not yet fail on markers that the router leaves
+  (`runs/release_2.rst`).
+- Builds do not repeat exactly at the pinned thread counts: from the same tile inputs (unchanged between `c36dc28` and
+  `cff0ef0`), the tile's detailed placement after the clock tree mirrored 13,070 cells in `release_2` and 13,072 in
+  `release_1`, and every later stage of both levels differs from there. The cause is not found.
 - The tile's view writer (`flow/scripts/tile_views.tcl`) and the cluster's (`flow/scripts/handoff_timing_model.tcl`)
   hold the same method in two copies, and the tile's back-end stages repeat the extraction lines that the cluster's now
   share (`flow/scripts/cluster_backend.tcl`). Merging them changes the inputs of the signed-off tile's stages, so it

@@ -145,11 +145,13 @@ Every copy is placed in R0, so that the north and south pin maps line up across 
 The top keeps the bands free of its own signals across the whole width of the cluster, the west strip, the copies and
 the cross strip alike. Its floorplan stage finds the bands from the tile master's M6 obstructions and the copies'
 origins and puts a routing obstruction on each of them (144 bands of 1.92 um). Only the clock spine's eight east
-branches cross a copy in a band. The clock tree stage opens the band over each branch for the global router, which
-sees no track in a gcell that an obstruction touches, and the detailed route stage closes it again down to the one
-track in the branch's guide, with the spine's double spacing. The strips' supply stacks stop at M3 inside a band, and
-an M3 strap joins each such stack to the nearest stack of its net outside the band. ``make cluster-band-check`` fails
-when any net but the clock spine's has an M6 shape in a band.
+branches cross a copy in a band, and the clock tree stage routes them itself, before any other net: it opens the band
+over each branch, routes the whole design globally for the branches' guides, drops every other net's guides and lets
+the detailed router route the eight branches alone. It then closes each band again but for the one track that its
+branch took, with the spine's double spacing on both sides, and fixes the branches' cells in place. The global route of
+every other net sees no track in a band, and the later routes keep the branches' wires. The strips' supply stacks stop
+at M3 inside a band, and an M3 strap joins each such stack to the nearest stack of its net outside the band.
+``make cluster-band-check`` fails when any net but the clock spine's has an M6 shape in a band.
 
 The tile's timing views give its clock insertion delay, which the top's clock tree uses to balance the link registers.
 The port budgets of both levels count from the mean clock arrival at the port registers.

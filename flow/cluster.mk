@@ -75,8 +75,8 @@ CLUSTER_BACKEND_INPUTS := $(CLUSTER_STAGE_INPUTS) $(CLUSTER_VIEWS)/noc_tile_fast
 cluster_backend_stage = $(call openroad_stage,$(1),$(CLUSTER_BUILD),$(2),$(3),$(4),$(CLUSTER_ORFS),$(CLUSTER_BACKEND_INPUTS) $(5),ADDITIONAL_LIBS=$(CLUSTER_VIEWS)/noc_tile_slow.lib $(6))
 CLUSTER_SCAN_ORDER := $(FLOW_SCRIPTS)/scan_order.tcl
 $(eval $(call cluster_backend_stage,cluster-scan-chains,3_4_scan_chains.odb,cluster_scan_chains.tcl,3_3_detail_place.odb,$(CLUSTER_SCAN_ORDER)))
-$(eval $(call cluster_backend_stage,cluster-cts,4_1_cts.odb,cluster_cts.tcl,3_4_scan_chains.odb))
-$(eval $(call cluster_backend_stage,cluster-global-route,5_1_global_route.odb,cluster_global_route.tcl,4_1_cts.odb))
+$(eval $(call cluster_backend_stage,cluster-cts,4_1_cts.odb,cluster_cts.tcl,3_4_scan_chains.odb,$(FLOW_SCRIPTS)/cluster_shapes.tcl))
+$(eval $(call cluster_backend_stage,cluster-global-route,5_1_global_route.odb,cluster_global_route.tcl,4_1_cts.odb,$(FLOW_SCRIPTS)/cluster_shapes.tcl))
 # Detailed routing starts only within CLUSTER_ROUTE_SETUP_LIMIT ps of setup at global route, and runs on eight
 # threads.
 CLUSTER_ROUTE_SETUP_LIMIT ?= 10

@@ -14,6 +14,54 @@ proc open_routed {odb} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Parasitics at global route. The clock tree stage routes the east clock branches itself, and the global router keeps
+# a net that has wires but leaves it out of its parasitics, so each such net takes the placement estimate instead.
+proc estimate_global_route_parasitics {} {
+    estimate_parasitics -global_routing
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            est::estimate_parasitic_net [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+        }
+    }
+}
+
+# Global route guides of a net that has wires, one on each layer over the gcells that each of its wire shapes touches,
+# so that a later session reads the global route of every net from the database
+proc wire_guides {net layers} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set grid [$block getGCellGrid]
+    set die [$block getDieArea]
+    set boxes {}
+    foreach shape [net_shapes $net $layers] {
+        lassign $shape name x0 y0 x1 y1
+        lassign [gcell_span [$grid getGridX] $x0 $x1 [$die xMax]] gx0 gx1
+        lassign [gcell_span [$grid getGridY] $y0 $y1 [$die yMax]] gy0 gy1
+        dict set boxes [list $name $gx0 $gy0 $gx1 $gy1] 1
+    }
+    foreach box [dict keys $boxes] {
+        lassign $box name x0 y0 x1 y1
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    return [dict size $boxes]
+}
+
+# The gcell lines around a span: the last line at or below its low end and the first above its high end
+proc gcell_span {lines low high limit} {
+    set first [lindex $lines 0]
+    set last $limit
+    foreach line $lines {
+        if {$line <= $low} {
+            set first $line
+        }
+        if {$line > $high && $line < $last} {
+            set last $line
+        }
+    }
+    return [list $first $last]
+}
+
 # Extracted parasitics written to a SPEF file and read for both corners: the kit has one set of extraction rules, so
 # one extraction serves the slow and the fast corner. Extraction drops the router's patches from the database, so a
 # stage writes its database before this.

@@ -265,12 +265,13 @@ report_design_area
 
 # Band openings of the east branches
 # The net into each east group's first buffer crosses its copy, which only the reserved M6 bands let it do. The band
-# nearest that buffer is opened from the net's westmost to its eastmost pin and 1 um beyond, for the vias and the
-# legalizer's moves. The global router sees no track in a gcell that an obstruction touches, so the opening takes
-# the band's full height here, and the detailed route narrows it to the one track that the branch takes.
+# nearest that buffer is opened from the net's westmost to its eastmost pin and 1 um beyond, for the vias. The global
+# router sees no track in a gcell that an obstruction touches, so the opening takes the band's full height for the
+# branch's own route below, which then narrows it to the one track that the branch takes.
 set m6 [[$db getTech] findLayer M6]
 set reach [expr {round(1.0 * $dbu)}]
 set bands [cluster_bands $block]
+set openings {}
 dict for {group fields} $groups {
     if {![string match *_east $group]} continue
     set sink [[$block findInst ${group}_delay] findITerm A]
@@ -298,6 +299,75 @@ dict for {group fields} $groups {
     }
     puts [format "%s: %s opens the band at %.3f um from %.3f to %.3f um" $group [$net getName] \
         [expr {$bottom / double($dbu)}] [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
+    dict set openings [$net getName] [list $bottom $top $left $right]
+}
+
+# Routes of the east branches
+# Only the branches may take a band. The global router would send any net that crosses the column through an open
+# band, so the branches are routed here, alone, before any other net: a global route of the whole design gives their
+# guides, every other net's guides are dropped, and the detailed router routes the branches. Each opened band then
+# closes again but for the branch's own M6 track, with the spine's double spacing on both sides. The later global
+# routes keep a net that has wires and see no track in the bands, and the branches' cells are fixed, so that no
+# legalization moves a pin of theirs and no incremental route takes their wires away.
+pin_access
+global_route -congestion_iterations 50 -verbose
+foreach net [$block getNets] {
+    if {![dict exists $openings [$net getName]]} {
+        $net clearGuides
+    }
+}
+detailed_route -output_drc $build/reports/cluster_branch_drc.rpt -verbose 1
+set markers [drt::detailed_route_num_drvs]
+if {$markers} {
+    error "the east branches' route left $markers violations, see $build/reports/cluster_branch_drc.rpt"
+}
+source $::env(FLOW_SCRIPTS)/cluster_shapes.tcl
+set clearance [expr {[$m6 getWidth] / 2 + 2 * [$m6 getSpacing]}]
+dict for {name opening} $openings {
+    lassign $opening bottom top left right
+    set net [$block findNet $name]
+    $net clearGuides
+    set tracks {}
+    set run 0
+    foreach shape [net_shapes $net M6] {
+        lassign $shape - x0 y0 x1 y1
+        if {$y1 <= $bottom || $y0 >= $top} continue
+        if {$x1 - $x0 > $y1 - $y0} {
+            lappend tracks [expr {($y0 + $y1) / 2}]
+            incr run [expr {$x1 - $x0}]
+        }
+    }
+    set tracks [lsort -unique -integer $tracks]
+    if {[llength $tracks] != 1} {
+        error [format "%s runs on %d M6 tracks in its band at %.3f um, not one" $name [llength $tracks] \
+            [expr {$bottom / double($dbu)}]]
+    }
+    set track [lindex $tracks 0]
+    foreach shape [net_shapes $net M6] {
+        lassign $shape - x0 y0 x1 y1
+        if {$y1 <= $bottom || $y0 >= $top} continue
+        if {$x0 < $left || $x1 > $right || $y0 < $track - $clearance || $y1 > $track + $clearance} {
+            error [format "%s has an M6 shape in its band outside the track at %.3f um" $name \
+                [expr {$track / double($dbu)}]]
+        }
+    }
+    foreach {y0 y1} [list $bottom [expr {$track - $clearance}] [expr {$track + $clearance}] $top] {
+        if {$y1 > $y0} {
+            odb::dbObstruction_create $block $m6 $left $y0 $right $y1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+    puts [format "%s keeps the M6 track at %.3f um from %.3f to %.3f um, %.1f um of M6 on it" $name \
+        [expr {$track / double($dbu)}] [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] \
+        [expr {$run / double($dbu)}]]
+}
+foreach net [$block getNets] {
+    $net clearGuides
 }
 
 save_stage 4_1_cts.odb

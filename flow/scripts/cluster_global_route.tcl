@@ -1,5 +1,6 @@
 # Cluster global route, with repair at both corners on its parasitics
 source $::env(FLOW_SCRIPTS)/cluster_backend.tcl
+source $::env(FLOW_SCRIPTS)/cluster_shapes.tcl
 open_backend 4_1_cts.odb 1
 set reports $build/reports
 file mkdir $reports
@@ -10,7 +11,7 @@ file mkdir $reports
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/cluster_congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_global_route_parasitics
 report_tree
 report_tile_clock
 report_figures "global route"
@@ -23,7 +24,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/cluster_congestion_repair_design.rpt
 
 # Setup and hold repair
-estimate_parasitics -global_routing
+estimate_global_route_parasitics
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 tighten_inbound_hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
@@ -37,7 +38,7 @@ repair_antennas -iterations 5
 check_placement -verbose
 check_antennas -report_file $reports/cluster_global_route_antennas.log
 
-estimate_parasitics -global_routing
+estimate_global_route_parasitics
 report_tree
 report_tile_clock
 report_figures "repaired global route"
@@ -45,5 +46,12 @@ report_top_cells "repaired global route"
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/cluster_global_route_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/cluster_global_route_hold.txt
 report_design_area
+
+# Guides of the east branches, which the clock tree stage routed, so that the next stage reads every net's global route
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        puts "[$net getName]: routed by the clock tree stage, [wire_guides $net {M1 M2 M3 M4 M5 M6 M7}] guides"
+    }
+}
 
 save_stage 5_1_global_route.odb

@@ -1,7 +1,14 @@
 # Cluster detailed route, antenna repair and filler
 source $::env(FLOW_SCRIPTS)/cluster_backend.tcl
-open_backend 5_1_global_route.odb 1 global_routing
+# The constraints take the registers' clock arrivals when they are read, so the east branches have their parasitics
+# before that (estimate_global_route_parasitics).
+read_corners
+read_db $::build/5_1_global_route.odb
+set_wire_estimates
+set_layers
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_global_route_parasitics
+read_backend_constraints 1
 
 # Timing at global route
 # Setup has come out better after detailed routing than at global route, so the router starts only when the global

@@ -107,3 +107,4 @@ release_3,noc_tile,route,,,,,0,
 release_3_signoff,noc_tile,signoff,5.2,0.0,3.0,,0,5955.9
 release_3,noc_cluster,cts,4.4,0.0,2.1,,,2710.4
 release_3,noc_cluster,global_route,14.4,0.0,6.3,0,,2748.1
+branch_route,noc_cluster,global_route,20.0,0.0,15.0,0,,2576.9

@@ -322,9 +322,13 @@ if {$markers} {
     error "the east branches' route left $markers violations, see $build/reports/cluster_branch_drc.rpt"
 }
 source $::env(FLOW_SCRIPTS)/cluster_shapes.tcl
-set clearance [expr {[$m6 getWidth] / 2 + 2 * [$m6 getSpacing]}]
 dict for {name opening} $openings {
     lassign $opening bottom top left right
+    # The track keeps the spine's double spacing and the spacing that the layer's table asks next to an obstruction
+    # as wide as the band, whichever is more: the double spacing alone left the route stage 19 spacing markers
+    # between the branches and the band's obstructions in run release_4.
+    set clearance [expr {[$m6 getWidth] / 2 + max(2 * [$m6 getSpacing], [$m6 getSpacing [expr {$top - $bottom}] \
+        [expr {$right - $left}]])}]
     set net [$block findNet $name]
     $net clearGuides
     set tracks {}

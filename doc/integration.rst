@@ -148,9 +148,10 @@ origins and puts a routing obstruction on each of them (144 bands of 1.92 um). O
 branches cross a copy in a band, and the clock tree stage routes them itself, before any other net: it opens the band
 over each branch, routes the whole design globally for the branches' guides, drops every other net's guides and lets
 the detailed router route the eight branches alone. It then closes each band again but for the one track that its
-branch took, with the spine's double spacing on both sides, and fixes the branches' cells in place. The global route of
-every other net sees no track in a band, and the later routes keep the branches' wires. The strips' supply stacks stop
-at M3 inside a band, and an M3 strap joins each such stack to the nearest stack of its net outside the band.
+branch took, with the spine's double spacing or the wide-metal spacing that the band's obstructions ask on both sides,
+whichever is more, and fixes the branches' cells in place. The global route of every other net sees no track in a band,
+and the later routes keep the branches' wires. The strips' supply stacks stop at M3 inside a band, and an M3 strap
+joins each such stack to the nearest stack of its net outside the band.
 ``make cluster-band-check`` fails when any net but the clock spine's has an M6 shape in a band.
 
 The tile's timing views give its clock insertion delay, which the top's clock tree uses to balance the link registers.
@@ -400,7 +401,8 @@ from ``release_2``'s.
 Items not signed off
 ~~~~~~~~~~~~~~~~~~~~
 
-Both levels give SIGNOFF PASS in runs ``release_1`` and ``release_2``, and the README gives the state of the project's own checks
+Both levels give SIGNOFF PASS in runs ``release_1``, ``release_2`` and ``release_5`` (release 1.1, also with
+``--release``), and the README gives the state of the project's own checks
 (flat timing across the hierarchy with every copy's netlist, the IR drop at every copy, scan shift through every
 chain and the four-state simulation). The hand-off itself leaves these open:
 
@@ -408,12 +410,11 @@ chain and the four-state simulation). The hand-off itself leaves these open:
 Item                                  State
 ====================================  ==============================================================================
 GDS and DEF                           copies of the final files, not verified again by the hand-off
-Express links over the copies         the band obstructions, the abstract that opens the free tracks and both
-                                      abstract checks are in the flow, but no cluster built with them is routed
-                                      yet: signal nets take the bands opened for the clock branches at global
-                                      route (run record of ``release_3``); the abstract of the ``release_2``
-                                      database has no free band track, since its strips' supply stacks stand in
-                                      every band
+Express links over the copies         in run ``release_5`` the band check finds M6 in the 144 bands on the eight
+                                      clock spine branches only, the cluster's abstract leaves 3,931 of 4,320 band
+                                      tracks and 1,327 of 2,001 M7 tracks free (``noc_cluster_free_tracks.txt``),
+                                      and the abstract check finds no M6 or M7 shape outside it; the trial's figures
+                                      are in its run record
 Chip trial route                      detailed route only, each net on its own track as guide; the global router
                                       reads one track fewer at each band edge
 Cross-link inputs into the copies     about 10 ps between setup (+6.3 ps at SS) and hold at the 420 ps budget, after

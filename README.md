@@ -9,13 +9,42 @@ deficit, credit-based links with ready lines, and token pacing of 16 connections
 
 ![Routed noc_cluster](runs/cluster_routed.png)
 
-The routed cluster of run `release_2`, from its merged GDS: the eight copies in one column, the west strip (AHB
-slave, clock spine, configuration bus and its port registers) on the left and the cross-link strip on the right. The
-routed tile is in `runs/tile_routed.png`.
+The routed cluster of run `release_5` (release 1.1), from its merged GDS: the eight copies in one column, the west
+strip (AHB slave, clock spine, configuration bus and its port registers) on the left and the cross-link strip on the
+right. The routed tile is in `runs/tile_routed.png`.
+
+## Release 1.1
+
+Release 1.1 is built by run `release_5` (`runs/release_5.rst`): `make release` in a clone with an empty build folder,
+whose every stage ran with the inputs of flow commit `ff56498` (the clone was made at `2e34d77` and brought to
+`ff56498` while its tile was built, before any cluster stage ran; no tile stage input changed). On that build:
+
+- SIGNOFF PASS for the tile (27 passed) and the cluster (29 passed), and SIGNOFF PASS again with
+  `signoff run signoff/NAME.toml --release` at both levels; `signoff/pending` is empty.
+- Every own check of `make release`: see the run record for flat timing, scan shift, four-state, copy IR, layout
+  figures, `make handoff`, the band check, both abstract checks and the IR maps.
+- A second build (run `release_4`) gave the same database at all 27 stages of both levels (`make compare-builds`).
+
+The commits after `ff56498` change records and documents only. The lock check needs the locked files beside the
+checkout, which a clone has not, so the clone's runs gave it N/A; `signoff run ... --only lock` passes at both levels
+in the main checkout.
+
+Changes from release 1.0.1, each with its record:
+
+| Change | Record |
+|---|---|
+| The top keeps the tile's reserved M6 bands free of its signals across the whole cluster, with routing obstructions found from the tile master and the copies' origins; the clock tree stage routes the clock spine's eight east branches alone, each on one band track, before any other net is routed, and `make cluster-band-check` fails on any other net in a band | `runs/cluster_branch_route.rst`, `runs/release_5.rst`, integration notes (Physical integration) |
+| The cluster's abstract blocks on M6 and M7 only what the cluster uses and lists the free tracks; `make abstract-check` holds every M6 and M7 shape of the routed cluster inside it, and `make abstract-trial` routes a net on every free track across it in a one-instance chip | `runs/abstract_trial.rst` |
+| Timing models of both levels from one method (`flow/scripts/timing_model.tcl`), with measured reset and strap arcs, the typical models checked, and `shift` models at SS and FF | `runs/timing_models.rst` |
+| The cluster ECO fails on any marker that the router leaves, and routes again in a new session after DRT-1231 | `runs/cluster_eco_markers.rst` |
+| No mirroring pass in the detailed placer, whose order followed memory addresses; `make compare-builds` compares every stage database of two builds | `runs/build_repeat.rst`, `runs/release_5.rst` |
+| The tile's ECO aims at 3 ps of setup and hold, so that sign-off keeps a guard band of 2 ps at SS and FF | `runs/release_3.rst` |
+| The IR analysis takes the top's activity from the cluster bench's sustained workload | `runs/ir_top_activity.rst` |
+| `make release`: `make signoff`, then the hand-off views with their checks, the band and abstract checks and the IR maps on the same build | `runs/release_5.rst` |
 
 ## Release 1.0.1
 
-Release 1.0.1 is the commit that carries this README, tagged `v1.0.1`. It is signed off: one uninterrupted `make
+Release 1.0.1 is tagged `v1.0.1`. It was signed off: one uninterrupted `make
 signoff` in a fresh clone at `cff0ef0` with an empty build folder (run `release_2`, `runs/release_2.rst`) built both
 levels from synthesis to GDS, gave SIGNOFF PASS for the tile (27 passed) and the cluster (29 passed), and passed every
 own check: flat timing, scan shift, four-state, copy IR and layout figures. `signoff/pending` is empty. Both sign-off
@@ -29,61 +58,37 @@ cluster's ECO stages were being added, whose sign-off passed after one record wa
 on that run's files. The same commands do not give the same layout twice: `release_2` differs from `release_1` from the
 tile's clock tree stage on (two cells mirrored differently), and its figures below differ by a few ps and cells.
 
-## Release 1.1, in preparation
-
-The flow for release 1.1 is on this branch but has not yet been released. Its changes, each with a run record:
-
-| Change | Record |
-|---|---|
-| The top keeps the tile's reserved M6 bands free of its signals across the whole cluster, with routing obstructions found from the tile master and the copies' origins; only the clock spine's eight east branches take one band track each, and `make cluster-band-check` fails on any other net in a band | `runs/release_3.rst`, integration notes (Physical integration) |
-| The cluster's abstract blocks on M6 and M7 only what the cluster uses and lists the free tracks; `make abstract-check` holds every M6 and M7 shape of the routed cluster inside it, and `make abstract-trial` routes a net on every free track across it in a one-instance chip | `runs/abstract_trial.rst` |
-| Timing models of both levels from one method (`flow/scripts/timing_model.tcl`), with measured reset and strap arcs, the typical models checked, and `shift` models at SS and FF | `runs/timing_models.rst` |
-| The cluster ECO fails on any marker that the router leaves, and routes again in a new session after DRT-1231 | `runs/cluster_eco_markers.rst` |
-| No mirroring pass in the detailed placer, whose order followed memory addresses; `make compare-builds` compares every stage database of two builds | `runs/build_repeat.rst`, `runs/release_3.rst` |
-| The tile's ECO aims at 3 ps of setup and hold, so that sign-off keeps a guard band of 2 ps at SS and FF | `runs/release_3.rst` |
-| The IR analysis takes the top's activity from the cluster bench's sustained workload | `runs/ir_top_activity.rst` |
-| `make release`: `make signoff`, then the hand-off views with their checks, the band and abstract checks and the IR maps on the same build | |
-
-The first `make release` (run `release_3`) is partial. Its tile gave SIGNOFF PASS (27 passed) with setup +5.23 ps at SS
-and hold +3.005 ps at FF, 33,424 cells and 19.56 mW, and a second build of the tile in another clone gave the same
-database at all 13 stages, from the floorplan to the final database; the two clusters were the same at all ten
-stages through global route. The clones were brought forward during the tile's routing, so the run does not stand for
-a release. The cluster's detailed route stalled at about 300 markers, M6 shorts of 17 signal nets whose global route
-guides lie in the bands that the clock tree opens for the east branches and the detailed route stage closes again
-(`runs/release_3.rst`), so the cluster of the new flow is not yet routed or signed off. Release 1.1 needs one `make release` from a fresh clone of its commit, a second build compared with
-`make compare-builds`, and both sign-off runs with `--release`.
-
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 27 checks | `release_2` |
-| Cluster sign-off | SIGNOFF PASS | PASS, 29 checks | `release_2` |
-| Tile instances (no taps, endcaps, fill) | about 28,000 | 29,621 synthesized, 33,309 routed | `release_2` |
-| Top instances | about 14,000 | 21,869 routed (`release_2`); 16,141 placed and 22,133 routed in `release_1` (`runs/cell_growth.rst`) | `release_2`, `release_1` |
-| Tile utilization | 52% square at floorplan | 45.6% of the core at floorplan, 54% placed, 59.1% routed | `tile_closure_2` (`release_2`: 58.6% routed) |
-| Tile die | at most 10,400 um2 | 101.79 um square, 10,361 um2 | `release_2` |
-| Cluster die | at most 117,500 um2 | 128.094 x 913.566 um, 117,022 um2 | `release_2` |
-| Tile flits per 1000 cycles, peak workload | at least 4000 | 4000 (tile bench), 4000 at the lowest tile (cluster bench) | both sign-off runs |
-| Guarantee shortfall, peak workload | 0 | 0 at both levels | both sign-off runs |
-| Tile setup and hold, both modes, SS, TT and FF | 0 | setup +2.5 ps (SS), hold +0.007 ps (FF) | `release_2` |
-| Cluster setup and hold, both modes, SS, TT and FF | 0 | setup +10.3 ps (SS); hold +4.5 ps (FF), +31.4 ps (SS) | `release_2` |
-| Tile clock insertion delay | under 200 ps | 189.0 ps mean at SS, 125.7 ps at FF | `tile_closure_2` |
-| Tile port register skew | 5% of the period (41.65 ps) | 24.3 ps | `tile_closure_2` |
-| Tile static IR drop at peak power | 0.3% (tile share) | 0.189% (1.32 mV) | `release_2` |
-| Cluster static IR drop at sign-off | | 1.21% (8.45 mV) | `release_2` |
-| Static IR drop at every copy, 1.25 times peak power | 21 mV, tile part 2.625 mV | 8.63 mV worst copy (copy 0), tile part 1.75 mV, top part at most 7.27 mV, the top's own cells 8.68 mV, with the top's activity from the cluster workload (`make copy-ir` PASS); maps in `runs/ir_maps.rst` | `ir_top_activity` on the `release_2` databases |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 checks, and PASS with `--release` | `release_5` |
+| Cluster sign-off | SIGNOFF PASS | PASS, 29 checks, and PASS with `--release` | `release_5` |
+| Tile instances (no taps, endcaps, fill) | about 28,000 | 29,621 synthesized, 33,424 routed | `release_5` |
+| Top instances | about 14,000 | 21,322 routed (`release_5`); 16,141 placed and 22,133 routed in `release_1` (`runs/cell_growth.rst`) | `release_5`, `release_1` |
+| Tile utilization | 52% square at floorplan | 45.6% of the core at floorplan, 54% placed, 59.1% routed | `tile_closure_2` (`release_5`: 59.2% routed) |
+| Tile die | at most 10,400 um2 | 101.79 um square, 10,361 um2 | `release_5` |
+| Cluster die | at most 117,500 um2 | 128.094 x 913.566 um, 117,022 um2 | `release_5` |
+| Tile flits per 1000 cycles, peak workload | at least 4000 | 4000 (tile bench), 4000 at the lowest tile (cluster bench) | both sign-off runs of `release_5` |
+| Guarantee shortfall, peak workload | 0 | 0 at both levels | both sign-off runs of `release_5` |
+| Tile setup and hold, both modes, SS, TT and FF | 0, with a guard band of 2 ps | setup +5.23 ps (SS), hold +3.005 ps (FF) | `release_5` |
+| Cluster setup and hold, both modes, SS, TT and FF | 0, with a guard band of 2 ps | setup +10.08 ps (SS); hold +5.23 ps (FF), +28.9 ps (SS) | `release_5` |
+| Tile clock insertion delay | under 200 ps | 189.5 ps mean at SS, 126.0 ps at FF | `release_5` |
+| Tile port register skew | 5% of the period (41.65 ps) | 23.7 ps | `release_5` |
+| Tile static IR drop at peak power | 0.3% (tile share) | 0.190% (1.327 mV) | `release_5` |
+| Cluster static IR drop at sign-off | | 1.209% (8.462 mV) | `release_5` |
+| Static IR drop at every copy, 1.25 times peak power | 21 mV, tile part 2.625 mV | 8.55 mV worst copy (copy 0, VDD), tile part 1.75 mV, top part at most 7.28 mV, the top's own cells 8.61 mV, top 18.76 mW with its activity from the cluster workload (`make copy-ir` PASS); maps in `runs/ir_maps.rst` | `release_5` |
 | Tile timing models against the flat tile | never kinder | view-accuracy PASS, 25,240 arcs, `func` at SS, TT and FF and `shift` at SS and FF, at least 0.06 ps less kind (`runs/timing_models.rst`) | `release_2` |
 | Cluster timing models against the flat cluster | never kinder | model check PASS, `func` at SS, TT and FF and `shift` at SS and FF, resets and straps included: on every port group at least 0.25 ps less kind than flat (`runs/timing_models.rst`) | `release_2` |
-| SLVT share of cells | at most 35% | 12.8% tile, 8.0% top, 12.4% in all; copies' clock pins 6.5 ps apart at SS | `release_2` |
-| Routing, DRC and LVS | clean | sign-off routing rules 0 (nets with a non-default rule held to the LEF spacing), 0 DRC violations, LVS traced clean at both levels; the cluster ECO's router left 232 markers of the clock nets' double spacing (`runs/release_2.rst`) | `release_2` |
+| SLVT share of cells | at most 35% | 12.7% tile, 8.5% top, 12.4% in all; copies' clock pins 5.1 ps apart at SS | `release_5` |
+| Routing, DRC and LVS | clean | sign-off routing rules 0 (nets with a non-default rule held to the LEF spacing), 0 DRC violations, LVS traced clean at both levels; the cluster's detailed route and its ECO's route ended at 0 markers with the clock nets' double spacing | `release_5` |
 | Channels between copies | at most 12 um | 11.874 um, pitch 113.664 um | `release_2` |
-| Flat timing of the cluster with every copy's netlist and SPEF | 0 | PASS: setup +2.5 ps (SS), hold +0.007 ps (FF, `func`), +4.0 ps (FF, `shift`); in `release_1` -4.9 ps hold at FF before the ECO | `release_2` |
-| Scan shift through every chain | all bits | PASS: cluster 9 chains, 72,851 scan flops, 64 lockup latches (`release_2`); tile 8 chains of 1,083 (`release_1`) | `release_2`, `release_1` |
-| Four-state reset of both levels, RTL and netlists | no unknown control output | PASS, 4 of 4 simulations | `release_2` |
-| Mutants caught (85% of 30, 70% of 20 control) | 85%, 70% | tile 100%, 100%; cluster 96.7%, 100% | `release_2` |
-| Line and branch coverage of the benches | 90% | 100% and 100% at both levels | `release_2` |
-| Power at the peak workload | | tile 19.53 mW, cluster 176.62 mW | `release_2` |
+| Flat timing of the cluster with every copy's netlist and SPEF | 0 | PASS: setup +9.1 ps (SS), hold +3.0 ps (FF, `func` and `shift`); in `release_1` -4.9 ps hold at FF before the ECO | `release_5` |
+| Scan shift through every chain | all bits | PASS: cluster 9 chains, 72,851 scan flops, 64 lockup latches, 9,393 shift cycles (`release_5`); tile 8 chains of 1,083 (`release_1`) | `release_5`, `release_1` |
+| Four-state reset of both levels, RTL and netlists | no unknown control output | PASS, 4 of 4 simulations | `release_5` |
+| Mutants caught (85% of 30, 70% of 20 control) | 85%, 70% | tile 100%, 100%; cluster 96.7%, 100% | `release_5` |
+| Line and branch coverage of the benches | 90% | 100% and 100% at both levels | `release_5` |
+| Power at the peak workload | | tile 19.56 mW, cluster 176.70 mW | `release_5` |
 
 Run names refer to the records in `runs/`: `runs/release_2.rst` (run `release_2`, the release build of 1.0.1),
 `runs/release_3.rst` (run `release_3`, the first `make release`), `runs/cluster_eco.rst` (run `release_1`, the cluster's ECO and both sign-off runs), `runs/tile_closure.rst`, `runs/cluster_closure.rst`, `runs/ir_maps.rst`, `runs/ir_top_activity.rst` and `runs/handoff_views.rst`.
@@ -104,23 +109,17 @@ levels and their checks (`make handoff`, PASS).
 
 Open items and known weaknesses, none of them in `signoff/pending`:
 
-- The cluster does not yet route with the band obstructions: the global router puts signal nets into the bands that
-  are open for the east clock branches at global route, and the detailed route stage then closes them over those
-  nets' guides (`runs/release_3.rst`). Only the branches must use those bands at global route.
-- The band obstructions, the new abstract and its two checks have run on no routed cluster that was signed off. The
-  abstract of the `release_2` database has no free band track, because its strips' supply stacks stand in every band;
-  the grid now cuts them to M3 inside the bands, which moves the strips' IR drop and has not been analysed yet.
+- The east clock branches are routed in the clock tree stage, and the global route stages give them the placement
+  estimate of their parasitics, since the global router leaves nets with wires out of its own; their extracted
+  parasitics count from the route stage on (`runs/cluster_branch_route.rst`).
 - The chip trial gives each net its own track as its guide and runs the detailed router alone, since the global router
   counts one track fewer at each band edge than the detailed router finds (`runs/abstract_trial.rst`).
 - The copies' link inputs leave little between setup and hold: in `release_1` the cross-link inputs into the copies'
-  east inputs had about 10 ps between setup (+6.3 ps at SS) and hold after the ECO's buffers; in `release_2` the
-  worst setup (+10.3 ps at SS) is an endpoint input into copy 2 and the worst hold +4.5 ps at FF. The chip must keep
-  both ends of the 420 ps budget.
-- The cluster ECO's first session still stops on DRT-1231 on `release_2`'s inputs, and only the second routes to 0
-  markers, so the stage can take twice its time; the cause of DRT-1231 is not found (`runs/cluster_eco_markers.rst`).
-- Two builds of the cluster have been compared only through global route (`runs/build_repeat.rst`,
-  `runs/release_3.rst`); its detailed route and ECO have not been built twice.
-- The guard band is kept by the tile's ECO. The cluster's own figures (+10.3 ps setup, +4.5 ps hold in `release_2`)
+  east inputs had about 10 ps between setup (+6.3 ps at SS) and hold after the ECO's buffers; in `release_5` the
+  worst setup is +10.08 ps at SS and the worst hold +5.23 ps at FF. The chip must keep both ends of the 420 ps budget.
+- On `release_2`'s inputs the cluster ECO's first session stopped on DRT-1231 and only the second routed to 0 markers;
+  the cause of DRT-1231 is not found (`runs/cluster_eco_markers.rst`). In `release_5` one session routed to 0.
+- The guard band is kept by the tile's ECO. The cluster's own figures (+10.08 ps setup, +5.23 ps hold in `release_5`)
   lie above 2 ps through its repair margins and its ECO's 5 ps hold target, which have not changed.
 - The tile's back-end stages repeat the extraction lines that the cluster's share (`flow/scripts/cluster_backend.tcl`).
 - One cluster mutant survives, the AHB slave's `error_first_cycle` stuck at 0, which only a transfer with `ahb_hready`

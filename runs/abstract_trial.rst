@@ -122,3 +122,11 @@ tracks, as the router does. Run on the ``release_2`` final database, it lists 1,
 
     M6: 0 of 4320 band tracks free in 144 bands
     M7: 1333 of 2001 tracks free over the full height
+
+Run ``release_5``
+-----------------
+
+On the release build the cluster abstract leaves 3,931 M6 band tracks and 1,327 M7 tracks free, and ``make
+abstract-check`` passed at both levels (cluster: 45,850 M6 and 26,478 M7 shapes, none outside). The trial on that
+abstract had 2,611, 997 and 1,019 detailed route markers after three passes and had not ended when the run record
+*Run release_5* was written; its verdict is open.

@@ -110,3 +110,12 @@ Abstract check              PASS at both levels; cluster: 45,850 M6 and 26,478 M
 The cluster abstract leaves 3,931 of the 4,320 band tracks on M6 free across the whole cluster (27 or 28 of 30 in a
 band, fewer where a branch or the strips' straps stand) and 1,327 of 2,001 M7 tracks
 (``build/handoff/noc_cluster/noc_cluster_free_tracks.txt``).
+
+Not finished
+------------
+
+``make abstract-trial`` on the cluster's abstract placed 3,931 nets on the free M6 band tracks and 1,327 on the free
+M7 tracks. Its detailed route had 2,611, 997 and 1,019 markers after its first three passes at 03:11, when this record
+was written; the marker kinds are written only when the route ends. ``make ir-maps``, which ``make release`` runs after
+the trial, had not started. So the run has not shown every check of the release bar, and release 1.1 stays open on the
+chip trial and the IR maps. CI (``.ci/run`` in a fresh clone of ``5d51067`` with an empty HOME) passed in 282 s.

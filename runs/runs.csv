@@ -108,3 +108,13 @@ release_3_signoff,noc_tile,signoff,5.2,0.0,3.0,,0,5955.9
 release_3,noc_cluster,cts,4.4,0.0,2.1,,,2710.4
 release_3,noc_cluster,global_route,14.4,0.0,6.3,0,,2748.1
 branch_route,noc_cluster,global_route,20.0,0.0,15.0,0,,2576.9
+release_4,noc_cluster,global_route,14.4,0.0,6.2,0,,2761.2
+release_4,noc_cluster,route,,,,,30,
+release_5,noc_tile,global_route,3.8,0.0,2.0,,,5955.9
+release_5,noc_tile,route,,,,,0,
+release_5_signoff,noc_tile,signoff,5.2,0.0,3.0,,0,5955.9
+release_5,noc_cluster,cts,4.4,0.0,2.1,,,2710.4
+release_5,noc_cluster,global_route,14.4,0.0,6.2,0,,2761.2
+release_5,noc_cluster,route,,,,,0,
+release_5,noc_cluster,eco,10.0,0.0,5.1,,0,2762.3
+release_5_signoff,noc_cluster,signoff,10.1,0.0,5.2,,0,2762.3

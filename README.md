@@ -21,8 +21,10 @@ whose every stage ran with the inputs of flow commit `ff56498` (the clone was ma
 
 - SIGNOFF PASS for the tile (27 passed) and the cluster (29 passed), and SIGNOFF PASS again with
   `signoff run signoff/NAME.toml --release` at both levels; `signoff/pending` is empty.
-- Every own check of `make release`: see the run record for flat timing, scan shift, four-state, copy IR, layout
-  figures, `make handoff`, the band check, both abstract checks and the IR maps.
+- PASS for flat timing, scan shift, four-state, copy IR, layout figures, `make handoff`, the band check and the
+  abstract check. The chip trial on the cluster's abstract (3,931 M6 and 1,327 M7 nets) was still in its detailed
+  route when this was written (2,611, 997 and 1,019 markers after three passes), and the IR maps, which `make release`
+  draws after it, were not drawn: both are open, so release 1.1 is not complete against its own bar.
 - A second build (run `release_4`) gave the same database at all 27 stages of both levels (`make compare-builds`).
 
 The commits after `ff56498` change records and documents only. The lock check needs the locked files beside the
@@ -77,7 +79,7 @@ tile's clock tree stage on (two cells mirrored differently), and its figures bel
 | Tile port register skew | 5% of the period (41.65 ps) | 23.7 ps | `release_5` |
 | Tile static IR drop at peak power | 0.3% (tile share) | 0.190% (1.327 mV) | `release_5` |
 | Cluster static IR drop at sign-off | | 1.209% (8.462 mV) | `release_5` |
-| Static IR drop at every copy, 1.25 times peak power | 21 mV, tile part 2.625 mV | 8.55 mV worst copy (copy 0, VDD), tile part 1.75 mV, top part at most 7.28 mV, the top's own cells 8.61 mV, top 18.76 mW with its activity from the cluster workload (`make copy-ir` PASS); maps in `runs/ir_maps.rst` | `release_5` |
+| Static IR drop at every copy, 1.25 times peak power | 21 mV, tile part 2.625 mV | 8.55 mV worst copy (copy 0, VDD), tile part 1.75 mV, top part at most 7.28 mV, the top's own cells 8.61 mV, top 18.76 mW with its activity from the cluster workload (`make copy-ir` PASS); maps of `release_2` in `runs/ir_maps.rst`, not yet redrawn | `release_5` |
 | Tile timing models against the flat tile | never kinder | view-accuracy PASS, 25,240 arcs, `func` at SS, TT and FF and `shift` at SS and FF, at least 0.06 ps less kind (`runs/timing_models.rst`) | `release_2` |
 | Cluster timing models against the flat cluster | never kinder | model check PASS, `func` at SS, TT and FF and `shift` at SS and FF, resets and straps included: on every port group at least 0.25 ps less kind than flat (`runs/timing_models.rst`) | `release_2` |
 | SLVT share of cells | at most 35% | 12.7% tile, 8.5% top, 12.4% in all; copies' clock pins 5.1 ps apart at SS | `release_5` |
@@ -112,6 +114,9 @@ Open items and known weaknesses, none of them in `signoff/pending`:
 - The east clock branches are routed in the clock tree stage, and the global route stages give them the placement
   estimate of their parasitics, since the global router leaves nets with wires out of its own; their extracted
   parasitics count from the route stage on (`runs/cluster_branch_route.rst`).
+- The chip trial has not passed on the release's cluster abstract: in run `release_5` it had 2,611, 997 and 1,019
+  markers after three passes of its detailed route, and its end is not recorded; the IR maps of `release_5` are not
+  drawn (`runs/ir_maps.rst` shows those of `ir_top_activity` on `release_2`), though its copy IR figures are measured.
 - The chip trial gives each net its own track as its guide and runs the detailed router alone, since the global router
   counts one track fewer at each band edge than the detailed router finds (`runs/abstract_trial.rst`).
 - The copies' link inputs leave little between setup and hold: in `release_1` the cross-link inputs into the copies'

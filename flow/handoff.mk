@@ -37,7 +37,7 @@ $(HANDOFF_WORK)/views.inputs: FORCE $(CLUSTER_FINAL)/6_final.odb $(CLUSTER_FINAL
                               $(FLOW_ROOT)/constraints/noc_cluster.func.sdc \
                               $(FLOW_ROOT)/constraints/noc_cluster.shift.sdc $(BACKEND_VIEWS)/noc_tile_slow.lib \
                               $(addprefix $(FLOW_SCRIPTS)/,stage.tcl cluster_handoff_lef.tcl cluster_bands.tcl \
-                                cluster_shapes.tcl cluster_handoff_sdc.tcl) \
+                                cluster_shapes.tcl cluster_handoff_sdc.tcl obstruction_widths.tcl) \
                               $(CLUSTER_CONFIG) $(FLOW_SETTINGS)
 	$(call stage_hash,handoff views)
 

@@ -57,28 +57,42 @@ puts $report [format "block %s %.3f x %.3f um in a die of %.3f x %.3f um, %.3f u
     [expr {$die_width / double($dbu)}] [expr {$die_height / double($dbu)}] [expr {$margin / double($dbu)}]]
 
 # Abstract shapes of each trial layer
+# Each shape is {x0 y0 x1 y1 width}. The width of an obstruction is that of the merged obstruction that holds it, as
+# the router measures it (obstruction_widths.tcl); a pin's is its own.
+source $::env(FLOW_SCRIPTS)/obstruction_widths.tcl
 set layers $::env(TRIAL_LAYERS)
 foreach name $layers {
     set shapes($name) {}
+    set obstructions($name) {}
 }
-set boxes [$master getObstructions]
-foreach term [$master getMTerms] {
-    foreach pin [$term getMPins] {
-        lappend boxes {*}[$pin getGeometry]
-    }
-}
-foreach box $boxes {
+proc box_rect {box} {
     if {[$box isVia]} {
         error "the abstract has a via among its shapes, which the trial does not read"
     }
-    lappend shapes([[$box getTechLayer] getName]) $box
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach box [$master getObstructions] {
+    lappend obstructions([[$box getTechLayer] getName]) [box_rect $box]
+}
+foreach name [array names obstructions] {
+    foreach rect $obstructions($name) width [obstruction_widths $obstructions($name)] {
+        lappend shapes($name) [list {*}$rect $width]
+    }
+}
+foreach term [$master getMTerms] {
+    foreach pin [$term getMPins] {
+        foreach box [$pin getGeometry] {
+            lassign [box_rect $box] x0 y0 x1 y1
+            lappend shapes([[$box getTechLayer] getName]) [list $x0 $y0 $x1 $y1 [expr {min($x1 - $x0, $y1 - $y0)}]]
+        }
+    }
 }
 
 # Free tracks and their nets
 # A track is free when a wire of the layer's width on it, running the whole die, keeps the spacing of the layer's
 # table from every abstract shape of the layer. Obstructions count at their drawn width, as the router counts them
-# under the technology's USEMINSPACING OBS OFF. A horizontal layer's nets run from the west edge to the east edge, a
-# vertical layer's from south to north.
+# under the technology's USEMINSPACING OBS OFF, taken on the merged obstruction. A horizontal layer's nets run from
+# the west edge to the east edge, a vertical layer's from south to north.
 set planned {}
 foreach name $layers {
     set layer [$tech findLayer $name]
@@ -98,17 +112,14 @@ foreach name $layers {
 
     # Span of track positions that each shape blocks, from the south or west
     set blocked {}
-    foreach box $shapes($name) {
+    foreach shape $shapes($name) {
+        lassign $shape x0 y0 x1 y1 width
         if {$horizontal} {
-            set first [$box yMin]
-            set last [$box yMax]
-            set run [$box getDX]
+            lassign [list $y0 $y1 [expr {$x1 - $x0}]] first last run
         } else {
-            set first [$box xMin]
-            set last [$box xMax]
-            set run [$box getDY]
+            lassign [list $x0 $x1 [expr {$y1 - $y0}]] first last run
         }
-        set reach [expr {[$layer getSpacing [expr {min([$box getDX], [$box getDY])}] $run] + $wire / 2}]
+        set reach [expr {[$layer getSpacing $width $run] + $wire / 2}]
         lappend blocked [list [expr {$margin + $first - $reach}] [expr {$margin + $last + $reach}]]
     }
     set blocked [lsort -integer -index 0 $blocked]

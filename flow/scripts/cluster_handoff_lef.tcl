@@ -125,16 +125,17 @@ file delete $bloated
 # Free tracks
 # A track is free where a wire of the layer's width keeps its spacing from every obstruction over the whole width
 # (M6) or height (M7) of the cluster. The spacing is the table's at the obstruction's width, since the tech LEF
-# holds obstructions to the wide-wire spacing (USEMINSPACING OBS OFF).
+# holds obstructions to the wide-wire spacing (USEMINSPACING OBS OFF), and the width is that of the merged
+# obstruction, since a thin rectangle along a band's edge belongs to the wide obstruction beside it.
+source $::env(FLOW_SCRIPTS)/obstruction_widths.tcl
 proc blocked_tracks {layer rects axis} {
     set grid [[ord::get_db_block] findTrackGrid $layer]
     set tracks [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}]
     set origin [lindex $tracks 0]
     set pitch [expr {[lindex $tracks 1] - $origin}]
     set blocked [lrepeat [llength $tracks] 0]
-    foreach rect $rects {
+    foreach rect $rects narrow [obstruction_widths $rects] {
         lassign $rect x0 y0 x1 y1
-        set narrow [expr {min($x1 - $x0, $y1 - $y0)}]
         set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing $narrow [expr {max($x1 - $x0, $y1 - $y0)}]]}]
         lassign [expr {$axis eq "y" ? [lrange $rect 1 1] : [lrange $rect 0 0]}] low
         lassign [expr {$axis eq "y" ? [lrange $rect 3 3] : [lrange $rect 2 2]}] high

@@ -292,16 +292,22 @@ shapes grown by their net's spacing. On M7 it blocks the straps and the cluster'
 M8 and M9 are blocked over the outline as before, with VDD and VSS as pins on the M9 straps. The session that writes the
 abstract lists the free tracks beside it in ``noc_cluster_free_tracks.txt``, with one row per band (its copy, its
 bottom and top in um from the cluster's origin, its track count, the free tracks and their positions), and the free M7
-tracks. A band has 30 tracks, and the tile's own obstructions end half a pitch from the outer two, so at most 28 of them
-are free. The free-track figures of a release are those of its run record.
+tracks. A track is free when a wire of the layer's width on it keeps the spacing table's distance from every
+obstruction, with the obstruction's width taken on the merged obstruction, as the detailed router takes it: a thin
+rectangle lying along a wide obstruction keeps the wide spacing (72 nm). A band has 30 tracks, and the tile's own
+obstructions end half a pitch from the outer two, so at most 28 of them are free. The list of release 1.1 is in
+section *Free tracks of release 1.1* below.
 
 Two checks hold the abstract to the routed cluster. ``make abstract-check`` fails when any M6 or M7 shape of the
 routed database (wires, vias, straps, pins and the copies' shapes) lies outside the abstract's obstructions and pins on
 its layer, grown by 32 nm. ``make abstract-trial`` builds a one-instance chip around the abstract in OpenROAD, with a
 net on every free track, M6 from the west edge to the east and M7 from the south edge to the north, and fails unless
-the detailed router ends with 0 violations and every net runs unbroken on its own track. The trial gives each net its
-own track as its guide instead of a global route, because the global router counts one track fewer at each band edge
-than the detailed router finds (run record *Abstract trial and shape check*).
+the detailed router ends with 0 violations and every net runs unbroken on its own track. In run ``release_5`` it
+routed 3,925 M6 and 1,327 M7 nets, one on every track of the list, with 0 violations. The trial gives each net its own
+track as its guide instead of a global route. OpenROAD's global router, given the same nets on this abstract, reported
+overflow on both layers and cells inside the bands with no capacity, and on the tile's abstract it counts one track
+fewer at each band edge than the detailed router finds (run record *Abstract trial and shape check*). A chip that
+routes its express links with that global router over the cluster should give them guides or routes of their own.
 
 The static IR drop is shared out between the levels as below, in percent of 0.7 V at peak-workload power. The limit of
 21 mV at 1.25 times that power holds on VDD and VSS at every copy, each at its own bump offset.
@@ -316,6 +322,18 @@ Every copy in all                  2.4%       16.8          21
 
 The analysis takes each bump as an ideal source on M9, so the limit counts from the bumps. The drop in the package and
 in the bumps themselves is the chip's.
+
+Free tracks of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list below is ``noc_cluster_free_tracks.txt`` as the abstract's session (``flow/scripts/cluster_handoff_lef.tcl``,
+commit ``7f645e9``) wrote it for the final database of run ``release_5``, copied unchanged into
+``doc/cluster_free_tracks.txt``; it is a generated file. Positions are in um from the cluster's origin: each band's
+bottom and top, and the free tracks as runs of adjacent tracks, first to last, one 64 nm pitch apart. The M7 tracks
+run the full height of the cluster.
+
+.. literalinclude:: cluster_free_tracks.txt
+   :language: none
 
 Scan
 ~~~~
@@ -411,12 +429,12 @@ Item                                  State
 ====================================  ==============================================================================
 GDS and DEF                           copies of the final files, not verified again by the hand-off
 Express links over the copies         in run ``release_5`` the band check finds M6 in the 144 bands on the eight
-                                      clock spine branches only, the cluster's abstract leaves 3,931 of 4,320 band
+                                      clock spine branches only, the cluster's abstract leaves 3,925 of 4,320 band
                                       tracks and 1,327 of 2,001 M7 tracks free (``noc_cluster_free_tracks.txt``),
-                                      and the abstract check finds no M6 or M7 shape outside it; the trial's figures
-                                      are in its run record
-Chip trial route                      detailed route only, each net on its own track as guide; the global router
-                                      reads one track fewer at each band edge
+                                      the abstract check finds no M6 or M7 shape outside it, and the chip trial
+                                      routes a net on every free track with 0 violations
+Chip trial route                      detailed route only, each net on its own track as guide; OpenROAD's global
+                                      router overflows on these tracks (run record *Abstract trial and shape check*)
 Cross-link inputs into the copies     about 10 ps between setup (+6.3 ps at SS) and hold at the 420 ps budget, after
                                       the ECO's delay buffers (``runs/cluster_eco.rst``): the chip's cross links must
                                       keep the budget's minimum delay of 0 as well as its maximum

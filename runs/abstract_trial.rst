@@ -108,9 +108,11 @@ obstruction and the strips' VDD via stacks::
 What was not checked
 --------------------
 
-- The trial was not seen to fail on a track that it plans from the abstract: a short stub of M6 obstruction in a
-  tile band (0.1 by 0.032 um), and an M6 obstruction with ``SPACING 0.2``, both routed with 0 violations.
-- The global router does not take part, for the reason above.
+- Planted faults in the abstract did not make the trial fail: a short stub of M6 obstruction in a tile band (0.1 by
+  0.032 um), and an M6 obstruction with ``SPACING 0.2``, both routed with 0 violations. The trial did fail on
+  release_5's abstract when it planned six tracks that are not free (section Run release_5), and on the abstract
+  that blocks every layer.
+- The global router does not take part, for the reasons above and in section Global route on the release abstract.
 - M8 and M9, the pins of the signal layers and the timing of nets over the block are outside both checks.
 
 Free-track list after the fix
@@ -126,7 +128,51 @@ tracks, as the router does. Run on the ``release_2`` final database, it lists 1,
 Run ``release_5``
 -----------------
 
-On the release build the cluster abstract leaves 3,931 M6 band tracks and 1,327 M7 tracks free, and ``make
-abstract-check`` passed at both levels (cluster: 45,850 M6 and 26,478 M7 shapes, none outside). The trial on that
-abstract had 2,611, 997 and 1,019 detailed route markers after three passes and had not ended when the run record
-*Run release_5* was written; its verdict is open.
+On the release build the cluster abstract's session first listed 3,931 M6 band tracks and 1,327 M7 tracks free, and
+``make abstract-check`` passed at both levels (cluster: 45,850 M6 and 26,478 M7 shapes, none outside). The trial on
+that abstract planned the same 3,931 and 1,327 nets and failed: its detailed route had 2,611, 997 and 1,019 markers
+after three passes and was stopped in the fourth. Run again in a scratch folder with the route ended after its
+second pass (``-droute_end_iter 1``, 8 threads, 11 min), it left 997 markers, 3,827 of 3,931 M6 nets and 1,237 of
+1,327 M7 nets across on their own track, and the report placed them::
+
+    24  Metal Spacing  M6   obstruction of noc_cluster and a trial net
+    ...                     the rest shorts, end-of-line and cut spacing between trial nets, all of them at
+                            y = 815 to 913 um of the block and in the strips (x < 20 or x > 110 um)
+
+The 24 spacing markers lie on six band tracks, one in each of the six bands between y = 815 and 902 um of the block,
+each the band's lowest track. Below each of those bands the abstract has, on top of the wide obstruction between
+bands, a thin rectangle of 0.666 by 0.013 um over each strap column of the strips: the spacing halo of a via-stack
+pad in the gap, reaching 13 nm into the band. The router merges touching obstructions and takes the rectangle as part
+of the wide shape, so it holds the wire 72 nm from it; the free-track list and the trial measured the rectangle at its
+own height and held it 32 nm. The wire on the lowest track stood 67 nm from it. Measured the router's way, no other
+track of the list changes. The other markers are the detours of those six nets and of their neighbours, since every
+track of the band carries a net.
+
+The fix (``flow/scripts/obstruction_widths.tcl``, commit ``7f645e9``) gives each obstruction rectangle the width of
+the rectangle stretched through the touching rectangles that cover its whole side, and both the abstract's session
+and the trial use it. The abstract itself is unchanged (byte for byte the same as release_4's); its session now lists
+3,925 M6 band tracks free, 27 instead of 28 in those six bands, and the same 1,327 M7 tracks. ``make handoff-views
+abstract-trial`` in the release clone at ``7f645e9``::
+
+    M6: 3925 free tracks in 150 bands over the block
+    M7: 1327 free tracks in 51 bands over the block
+    detailed route: 0 violations
+    M6: 3925 of 3925 nets routed across on their own track
+    M7: 1327 of 1327 nets routed across on their own track
+    abstract trial: PASS
+
+The detailed router had 0 violations after its first pass and stopped there (768 s at 4 threads). The trial's tracks,
+which it finds from the abstract alone, are the same set as those that ``noc_cluster_free_tracks.txt`` lists (3,925
+M6 and 1,327 M7 positions compared one by one), so every listed track over every copy carried a net.
+
+Global route on the release abstract
+------------------------------------
+
+A scratch copy of the trial (not committed) gave the same 3,925 and 1,327 nets to the global router instead of the
+hand-made guides (``global_route -allow_congestion -congestion_iterations 1``, 2 threads, 93 s). Its cells are
+0.57 um, and it reported 338,498 overflow on M6 and 1,359,832 on M7, with 18.9 m of wire against the 1.84 m of the
+straight nets; its congestion report shows cells wholly inside a band with capacity 0 (for example 0.57 um of band
+at y = 850.3 um of the block, x = 100.8 um, over copy 0). An abstract without its M1 to M5 obstructions gave the same
+figures, so the halving of capacity above a lower layer's obstruction is not the cause. The cause in the global
+router's model was not found; the trial keeps its hand-made guides, and the integration notes say that the chip's
+global router, if it is OpenROAD's, will not route these tracks from this abstract without help.

@@ -169,10 +169,14 @@ Global route on the release abstract
 ------------------------------------
 
 A scratch copy of the trial (not committed) gave the same 3,925 and 1,327 nets to the global router instead of the
-hand-made guides (``global_route -allow_congestion -congestion_iterations 1``, 2 threads, 93 s). Its cells are
-0.57 um, and it reported 338,498 overflow on M6 and 1,359,832 on M7, with 18.9 m of wire against the 1.84 m of the
-straight nets; its congestion report shows cells wholly inside a band with capacity 0 (for example 0.57 um of band
-at y = 850.3 um of the block, x = 100.8 um, over copy 0). An abstract without its M1 to M5 obstructions gave the same
-figures, so the halving of capacity above a lower layer's obstruction is not the cause. The cause in the global
-router's model was not found; the trial keeps its hand-made guides, and the integration notes say that the chip's
-global router, if it is OpenROAD's, will not route these tracks from this abstract without help.
+hand-made guides (``global_route -allow_congestion -congestion_iterations 1``, 2 threads, 93 s). It counted 563
+blockages, the abstract's M6 and M7 obstructions, on cells of 0.57 um, and reported 338,498 overflow on M6 and
+1,359,832 on M7, with 18.9 m of wire against the 1.84 m of the straight nets. Its congestion report shows cells wholly
+inside a band with capacity 0 (for example at y = 850.3 um of the block, x = 100.8 um, over copy 0, where the
+abstract has no M6 shape). An abstract without its M1 to M5 obstructions gave the same figures. The cause in the
+global router's model was not found. The other global router in the tool (``global_route -use_cugr``) stopped in its
+first stage on the same nets with ``GRT-0286 Failed to determine parent layer index on net m6_19728``, and with
+``-infinite_cap`` the global router put the nets on M4 and M5, outside the two layers that it was given (36.0 m of
+wire). With the M6 nets alone it stopped on ``GRT-0229 Vertical edge usage exceeds the maximum allowed``. The trial keeps
+its hand-made guides, and the integration notes say that a chip routing these tracks with OpenROAD's global router
+over this abstract should give the express links guides or routes of their own.

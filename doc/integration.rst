@@ -357,27 +357,28 @@ chains are in the table Cluster figures below.
 Figures
 ~~~~~~~
 
-The tile passed sign-off in run ``tile_closure_2`` (commit ``066e4f4``), and again, with the same figures, when run
-``release_1`` rebuilt it from an empty build folder. The release build, run ``release_2`` (one ``make signoff`` from an
-empty build folder at ``cff0ef0``), gave SIGNOFF PASS with setup +2.5 ps, hold +0.007 ps, IR drop 0.189% (1.32 mV),
-33,309 cells and 19.53 mW; the flow does not repeat a layout exactly (the README, section Status).
+The figures below are those of run ``release_5``, the release build of release 1.1 (run record *Run release_5*), with
+the release build of 1.0.1, run ``release_2``, beside them. The flow of release 1.1 repeats its layout exactly (run
+``release_4`` gave the same databases at every stage); the layouts of ``release_2`` and earlier builds differ from
+build to build. The tile's databases of ``release_5`` are those of run ``release_3`` (the same checksums).
 
-==================================  ======================  ==============================
-Tile figure                         Limit                   Run ``tile_closure_2``
-==================================  ======================  ==============================
-Sign-off verdict                    SIGNOFF PASS            SIGNOFF PASS
-Setup, ``func``, SS                 0                       +2.4 ps
-Hold, ``func``, FF                  0                       +0.07 ps
-Static IR drop at peak power        0.3%                    0.189% (1.33 mV)
-Cells                               at most 56,000          33,313
-Die                                 at most 10,400 um2      101.79 um square, 10,361 um2
-Clock insertion delay, SS           under 200 ps            189 ps
-Power at the peak workload                                  19.54 mW
-==================================  ======================  ==============================
+==================================  ======================  ==========================  ==========================
+Tile figure                         Limit                   Run ``release_5``           Run ``release_2``
+==================================  ======================  ==========================  ==========================
+Sign-off verdict                    SIGNOFF PASS            SIGNOFF PASS                SIGNOFF PASS
+Setup, ``func``, SS                 0, 2 ps guard band      +5.23 ps                    +2.5 ps
+Hold, ``func``, FF                  0, 2 ps guard band      +3.005 ps                   +0.007 ps
+Static IR drop at peak power        0.3%                    0.190% (1.327 mV)           0.189% (1.32 mV)
+Cells                               at most 56,000          33,424                      33,309
+Die                                 at most 10,400 um2      101.79 um square,           the same
+                                                            10,361 um2
+Clock insertion delay, SS           under 200 ps            189.5 ps mean               --
+Power at the peak workload                                  19.56 mW                    19.53 mW
+==================================  ======================  ==========================  ==========================
 
-The cluster's figures come from runs ``release_1`` and ``release_2``, each after its hold ECO, and their sign-off runs
-with ``--record``. The hand-off views and their checks (above) were made from ``release_1``'s databases and not again
-from ``release_2``'s.
+The cluster's figures come from the sign-off runs and own checks of each build, after its hold ECO. The hand-off views
+and their checks (above) were made from ``release_5``'s databases (run record *Hand-off views of the tile and the
+cluster*, section Results on the release 1.1 build).
 
 .. list-table:: Cluster figures
    :header-rows: 1
@@ -385,7 +386,7 @@ from ``release_2``'s.
 
    * - Figure
      - Limit
-     - Run ``release_1``
+     - Run ``release_5``
      - Run ``release_2``
    * - Die size
      - at most 117,500 um2
@@ -393,27 +394,31 @@ from ``release_2``'s.
      - the same
    * - Top cells
      - about 14,000 planned, at most 28,000
-     - 22,133
+     - 21,322
      - 21,869
    * - Setup and hold at sign-off, both modes, every corner
-     - 0
-     - setup +6.3 ps (SS), hold +4.8 ps (FF)
+     - 0, 2 ps guard band
+     - setup +10.08 ps (SS), hold +5.23 ps (FF)
      - setup +10.3 ps (SS), hold +4.5 ps (FF)
    * - IR drop at the worst copy, 1.25 times peak power: total, tile part, top part
      - 21, 2.625 and 18.375 mV
-     - 8.93, 1.75 and 7.43 mV (copy 0, VDD)
-     - 8.92, 1.75 and 7.43 mV (copy 0, VDD)
+     - 8.55, 1.75 and 7.03 mV (copy 0, VDD), the top's activity from the cluster workload
+     - 8.92, 1.75 and 7.43 mV (copy 0, VDD), the top's inputs toggling in half the cycles
    * - Power at the peak workload
      -
-     - 176.75 mW
+     - 176.70 mW
      - 176.62 mW
    * - Scan chain lengths, chains 0 to 8
      -
      - 9,093 flops in chains 0 to 6, 9,092 in chain 7, 108 in chain 8
      - the same
+   * - Free tracks left by the abstract
+     -
+     - 3,925 of 4,320 M6 band tracks, 1,327 of 2,001 M7 tracks
+     - none (the abstract blocked every layer)
    * - Sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS
+     - SIGNOFF PASS, also with ``--release``
      - SIGNOFF PASS
 
 Items not signed off

@@ -95,6 +95,56 @@ kinder) and the pin. A kinder figure anywhere by more than 0.01 ps fails, and so
 and the model does not. Straps and resets are listed but not judged: the cluster bounds them only by
 ``set_max_delay -ignore_clock_latency``, and a model folds the clock latency into its arcs.
 
+Results on the release 1.1 build (run ``release_5``)
+----------------------------------------------------
+
+``make handoff`` ran as a step of ``make release`` on the final databases of run ``release_5``, in its clone at
+commit ``7f645e9`` (run record *Run release_5*, section Chip trial, IR maps and the whole release target), with the
+views of that commit's method: measured reset and strap arcs, the typical models and the ``shift`` models at SS and
+FF (run record *Timing models of both modes from one method*)::
+
+    READ CHECK PASS: 3 sessions, 0 failures, 59 s
+    MODEL CHECK PASS: 5 modes and corners, 0 failures, 431 s
+    make handoff: PASS, views of both levels in .../rel5/build/handoff
+
+The read check found the three functional models and the abstract with the 5,517 ports of the netlist, every path
+through the model at each corner (5,397 setup and 5,385 hold paths), and the hand-off tile abstract equal to the tile
+master of the cluster's database shape by shape (1,397 shapes). The model check judged 110 items, 22 groups and checks
+in each of ``func`` at SS, TT and FF and ``shift`` at SS and FF; the table gives, for each group and check, the most
+that the model is kinder than flat over the five (model slack less flat slack in ps; negative is safe):
+
+=============  =======================  ======  ===========  ==========================
+Group          Check                    Most    Where        Port
+=============  =======================  ======  ===========  ==========================
+column         setup                    -0.93   ``func`` FF  ``col_north_in_flit[143]``
+column         hold                     -0.99   ``func`` SS  ``col_south_in_flit[128]``
+column         clock to output max      -0.68   ``func`` SS  ``col_north_out_flit[128]``
+column         clock to output min      -0.44   ``func`` FF  ``col_south_out_flit[143]``
+cross          setup                    -0.44   ``func`` TT  ``cross_out_credit[0]``
+cross          hold                     -0.95   ``func`` SS  ``cross_in_flit[713]``
+cross          clock to output max      -0.65   ``func`` TT  ``cross_in_credit[0]``
+cross          clock to output min      -0.24   ``func`` FF  ``cross_out_flit[686]``
+endpoint       setup                    -0.90   ``func`` FF  ``endpoint_in_flit[705]``
+endpoint       hold                     -0.97   ``func`` SS  ``endpoint_in_valid[4]``
+endpoint       clock to output max      -0.68   ``func`` SS  ``endpoint_out_flit[1108]``
+endpoint       clock to output min      -0.44   ``func`` FF  ``endpoint_out_flit[1041]``
+configuration  setup                    -0.92   ``func`` FF  ``ahb_hsel``
+configuration  hold                     -0.80   ``func`` TT  ``ahb_hwdata[25]``
+configuration  clock to output max      -0.61   ``func`` TT  ``ahb_hreadyout``
+configuration  clock to output min      -0.46   ``func`` FF  ``ahb_hrdata[19]``
+scan           setup                    -1.01   ``func`` FF  ``scan_in[0]``
+scan           hold                     -0.93   ``func`` TT  ``scan_in[8]``
+scan           clock to output max      -0.62   ``func`` TT  ``scan_out[8]``
+scan           clock to output min      -0.44   ``func`` FF  ``scan_out[1]``
+resets         setup                    -0.97   ``func`` FF  ``fabric_rst_n``
+straps         setup                    -0.99   ``func`` FF  ``cluster_column[0]``
+=============  =======================  ======  ===========  ==========================
+
+Where a ``shift`` case ties with the ``func`` case of its corner, the table names ``func``. The resets and straps are
+judged now, against the netlist's bound, and the model is never kinder there. The abstract of this build was used to
+place and route a chip in ``make abstract-trial`` (run record *Abstract trial and shape check*), and the section Not
+checked below describes the views of run ``release_1``.
+
 Results on the final databases (run ``release_1``)
 -------------------------------------------------
 

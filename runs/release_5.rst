@@ -107,15 +107,46 @@ Band check                  PASS: 8 clock spine nets and 0 other nets with M6 in
 Abstract check              PASS at both levels; cluster: 45,850 M6 and 26,478 M7 shapes, none outside the abstract
 ==========================  ===========================================================================================
 
-The cluster abstract leaves 3,931 of the 4,320 band tracks on M6 free across the whole cluster (27 or 28 of 30 in a
-band, fewer where a branch or the strips' straps stand) and 1,327 of 2,001 M7 tracks
-(``build/handoff/noc_cluster/noc_cluster_free_tracks.txt``).
+The first list of free tracks, which counted 3,931 M6 band tracks, is corrected in the section below.
 
-Not finished
-------------
+Chip trial, IR maps and the whole release target
+-------------------------------------------------
 
-``make abstract-trial`` on the cluster's abstract placed 3,931 nets on the free M6 band tracks and 1,327 on the free
-M7 tracks. Its detailed route had 2,611, 997 and 1,019 markers after its first three passes at 03:11, when this record
-was written; the marker kinds are written only when the route ends. ``make ir-maps``, which ``make release`` runs after
-the trial, had not started. So the run has not shown every check of the release bar, and release 1.1 stays open on the
-chip trial and the IR maps. CI (``.ci/run`` in a fresh clone of ``5d51067`` with an empty HOME) passed in 282 s.
+The first run of ``make release`` did not end: ``make abstract-trial`` on the cluster's abstract placed 3,931 nets on
+the M6 band tracks and 1,327 on the M7 tracks that the abstract's session listed as free, and its detailed route had
+2,611, 997 and 1,019 markers after three passes when it was stopped, so ``make ir-maps`` did not run. Six of those
+M6 tracks were not free: the list measured a thin rectangle on the edge of a band's obstruction at its own height,
+where the router takes it as part of the wide obstruction (run record *Abstract trial and shape check*, section Run
+release_5). Commit ``7f645e9`` measures obstructions the router's way in the abstract's session and in the trial; it
+changes no stage input of either level.
+
+The release clone was brought to ``7f645e9`` and ``make handoff-views abstract-trial`` ran there (the abstract came
+out byte for byte as release_4's; the free-track list now gives 3,925 band tracks): the trial routed 3,925 M6 and
+1,327 M7 nets with 0 violations after its first pass (768 s) and passed. Then the whole ``make release`` ran again in
+the same clone and build folder at ``7f645e9``, from 03:50 to 05:34 UTC. Every stage of both levels was up to date
+by its inputs' content, so no stage ran again, and every step after them did::
+
+    SIGNOFF PASS noc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SCAN SHIFT PASS: cluster, 9 chains, 72851 scan flops, 64 lockup latches, 9393 shift cycles, 8 s
+    FOUR-STATE PASS: 4 of 4 simulations clean, 127 s
+    COPY IR PASS: 8 copies, limit 21.0 mV at 1.25 times the workload power, ... 1919 s
+    SIGNOFF PASS noc_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    FLAT TIMING PASS: 4 sessions, 0 failures, 802 s
+    LAYOUT FIGURES PASS: 31 figures, 0 failures, 92 s
+    MODEL CHECK PASS: 5 modes and corners, 0 failures, 431 s
+    make handoff: PASS, views of both levels in .../rel5/build/handoff
+    band check: PASS, 8 clock spine nets and 0 other nets with M6 in the 144 bands
+    make abstract-check: PASS, both abstracts cover their databases on M6 and M7
+    abstract trial: PASS
+    COPY IR PASS: 8 copies, limit 21.0 mV at 1.25 times the workload power, ... 788 s
+    make release: PASS, both levels signed off and every check passed
+
+The record check passed again at both levels (161 and 32 items), and the figures are those of the tables above:
+flat timing setup +9.1 ps (``func`` SS) and hold +3.0 ps (FF), copy IR 8.55 mV worst copy with the top at 18.76 mW,
+and the same layout figures. The IR maps of this build are in the run record *IR maps of the peak workload at every
+copy* (worst copy 0, 8.55 mV on VDD). The hand-off views' checks are in the run record *Hand-off views of the tile and
+the cluster*, section Results on the release 1.1 build.
+
+The cluster abstract leaves 3,925 of the 4,320 band tracks on M6 free across the whole cluster (of 30 in a band, 28
+in 82 bands, 27 in 47, 26 in 7, and 22 or 23 in the 8 bands where a clock branch runs) and 1,327 of 2,001 M7 tracks; the list is in the integration notes, section *Free
+tracks of release 1.1*.

@@ -17,17 +17,20 @@ right. The routed tile is in `runs/tile_routed.png`.
 
 Release 1.1 is built by run `release_5` (`runs/release_5.rst`): `make release` in a clone with an empty build folder,
 whose every stage ran with the inputs of flow commit `ff56498` (the clone was made at `2e34d77` and brought to
-`ff56498` while its tile was built, before any cluster stage ran; no tile stage input changed). On that build:
+`ff56498` while its tile was built, before any cluster stage ran; no tile stage input changed). Its chip trial then
+found six band tracks that the abstract's free-track list held free wrongly; commit `7f645e9` fixed the list and the
+trial without changing any stage input, and `make release` ran again to the end in the same clone and build folder at
+`7f645e9`, every stage up to date and every step after them run:
 
-- SIGNOFF PASS for the tile (27 passed) and the cluster (29 passed), and SIGNOFF PASS again with
-  `signoff run signoff/NAME.toml --release` at both levels; `signoff/pending` is empty.
-- PASS for flat timing, scan shift, four-state, copy IR, layout figures, `make handoff`, the band check and the
-  abstract check. The chip trial on the cluster's abstract (3,931 M6 and 1,327 M7 nets) was still in its detailed
-  route when this was written (2,611, 997 and 1,019 markers after three passes), and the IR maps, which `make release`
-  draws after it, were not drawn: both are open, so release 1.1 is not complete against its own bar.
+- `make release: PASS, both levels signed off and every check passed` (03:50 to 05:34 UTC).
+- SIGNOFF PASS for the tile (27 passed) and the cluster (29 passed), and SIGNOFF PASS with
+  `signoff run signoff/NAME.toml --release` at both levels on the same databases; `signoff/pending` is empty.
+- PASS for scan shift, four-state, copy IR, flat timing, layout figures, `make handoff` (read check and model check
+  of 5 modes and corners), the band check, the abstract check, the chip trial (3,925 M6 and 1,327 M7 nets, one on
+  every free track, 0 violations) and the IR maps (`runs/ir_maps.rst`).
 - A second build (run `release_4`) gave the same database at all 27 stages of both levels (`make compare-builds`).
 
-The commits after `ff56498` change records and documents only. The lock check needs the locked files beside the
+The commits after `7f645e9` change records and documents only. The lock check needs the locked files beside the
 checkout, which a clone has not, so the clone's runs gave it N/A; `signoff run ... --only lock` passes at both levels
 in the main checkout.
 
@@ -36,7 +39,7 @@ Changes from release 1.0.1, each with its record:
 | Change | Record |
 |---|---|
 | The top keeps the tile's reserved M6 bands free of its signals across the whole cluster, with routing obstructions found from the tile master and the copies' origins; the clock tree stage routes the clock spine's eight east branches alone, each on one band track, before any other net is routed, and `make cluster-band-check` fails on any other net in a band | `runs/cluster_branch_route.rst`, `runs/release_5.rst`, integration notes (Physical integration) |
-| The cluster's abstract blocks on M6 and M7 only what the cluster uses and lists the free tracks; `make abstract-check` holds every M6 and M7 shape of the routed cluster inside it, and `make abstract-trial` routes a net on every free track across it in a one-instance chip | `runs/abstract_trial.rst` |
+| The cluster's abstract blocks on M6 and M7 only what the cluster uses and lists the free tracks, measuring each obstruction at the width of the merged obstruction as the router does; `make abstract-check` holds every M6 and M7 shape of the routed cluster inside it, and `make abstract-trial` routes a net on every free track across it in a one-instance chip; the list of release 1.1 is in the integration notes | `runs/abstract_trial.rst` |
 | Timing models of both levels from one method (`flow/scripts/timing_model.tcl`), with measured reset and strap arcs, the typical models checked, and `shift` models at SS and FF | `runs/timing_models.rst` |
 | The cluster ECO fails on any marker that the router leaves, and routes again in a new session after DRT-1231 | `runs/cluster_eco_markers.rst` |
 | No mirroring pass in the detailed placer, whose order followed memory addresses; `make compare-builds` compares every stage database of two builds | `runs/build_repeat.rst`, `runs/release_5.rst` |
@@ -79,9 +82,9 @@ tile's clock tree stage on (two cells mirrored differently), and its figures bel
 | Tile port register skew | 5% of the period (41.65 ps) | 23.7 ps | `release_5` |
 | Tile static IR drop at peak power | 0.3% (tile share) | 0.190% (1.327 mV) | `release_5` |
 | Cluster static IR drop at sign-off | | 1.209% (8.462 mV) | `release_5` |
-| Static IR drop at every copy, 1.25 times peak power | 21 mV, tile part 2.625 mV | 8.55 mV worst copy (copy 0, VDD), tile part 1.75 mV, top part at most 7.28 mV, the top's own cells 8.61 mV, top 18.76 mW with its activity from the cluster workload (`make copy-ir` PASS); maps of `release_2` in `runs/ir_maps.rst`, not yet redrawn | `release_5` |
+| Static IR drop at every copy, 1.25 times peak power | 21 mV, tile part 2.625 mV | 8.55 mV worst copy (copy 0, VDD), tile part 1.75 mV, top part at most 7.28 mV, the top's own cells 8.61 mV, top 18.76 mW with its activity from the cluster workload (`make copy-ir` PASS); maps in `runs/ir_maps.rst` | `release_5` |
 | Tile timing models against the flat tile | never kinder | view-accuracy PASS, 25,240 arcs, `func` at SS, TT and FF and `shift` at SS and FF, at least 0.06 ps less kind (`runs/timing_models.rst`) | `release_2` |
-| Cluster timing models against the flat cluster | never kinder | model check PASS, `func` at SS, TT and FF and `shift` at SS and FF, resets and straps included: on every port group at least 0.25 ps less kind than flat (`runs/timing_models.rst`) | `release_2` |
+| Cluster timing models against the flat cluster | never kinder | model check PASS, `func` at SS, TT and FF and `shift` at SS and FF, resets and straps included: on every port group at least 0.24 ps less kind than flat (`runs/handoff_views.rst`) | `release_5` |
 | SLVT share of cells | at most 35% | 12.7% tile, 8.5% top, 12.4% in all; copies' clock pins 5.1 ps apart at SS | `release_5` |
 | Routing, DRC and LVS | clean | sign-off routing rules 0 (nets with a non-default rule held to the LEF spacing), 0 DRC violations, LVS traced clean at both levels; the cluster's detailed route and its ECO's route ended at 0 markers with the clock nets' double spacing | `release_5` |
 | Channels between copies | at most 12 um | 11.874 um, pitch 113.664 um | `release_2` |
@@ -92,7 +95,8 @@ tile's clock tree stage on (two cells mirrored differently), and its figures bel
 | Line and branch coverage of the benches | 90% | 100% and 100% at both levels | `release_5` |
 | Power at the peak workload | | tile 19.56 mW, cluster 176.70 mW | `release_5` |
 
-Run names refer to the records in `runs/`: `runs/release_2.rst` (run `release_2`, the release build of 1.0.1),
+Run names refer to the records in `runs/`: `runs/release_5.rst` (runs `release_5`, the release build of 1.1, and
+`release_4`, its second build), `runs/abstract_trial.rst`, `runs/release_2.rst` (run `release_2`, the release build of 1.0.1),
 `runs/release_3.rst` (run `release_3`, the first `make release`), `runs/cluster_eco.rst` (run `release_1`, the cluster's ECO and both sign-off runs), `runs/tile_closure.rst`, `runs/cluster_closure.rst`, `runs/ir_maps.rst`, `runs/ir_top_activity.rst` and `runs/handoff_views.rst`.
 
 ## Status
@@ -114,11 +118,11 @@ Open items and known weaknesses, none of them in `signoff/pending`:
 - The east clock branches are routed in the clock tree stage, and the global route stages give them the placement
   estimate of their parasitics, since the global router leaves nets with wires out of its own; their extracted
   parasitics count from the route stage on (`runs/cluster_branch_route.rst`).
-- The chip trial has not passed on the release's cluster abstract: in run `release_5` it had 2,611, 997 and 1,019
-  markers after three passes of its detailed route, and its end is not recorded; the IR maps of `release_5` are not
-  drawn (`runs/ir_maps.rst` shows those of `ir_top_activity` on `release_2`), though its copy IR figures are measured.
-- The chip trial gives each net its own track as its guide and runs the detailed router alone, since the global router
-  counts one track fewer at each band edge than the detailed router finds (`runs/abstract_trial.rst`).
+- The chip trial gives each net its own track as its guide and runs the detailed router alone, so the specification's
+  global route of the trial is not shown. OpenROAD's global router, given the same nets on the release abstract,
+  reported overflow on M6 and M7 with cells inside the bands at zero capacity (cause not found), its CUGR mode stopped
+  on GRT-0286, and on the tile's abstract it counts one track fewer at each band edge than the detailed router finds
+  (`runs/abstract_trial.rst`). The integration notes advise guides of the chip's own for the express links.
 - The copies' link inputs leave little between setup and hold: in `release_1` the cross-link inputs into the copies'
   east inputs had about 10 ps between setup (+6.3 ps at SS) and hold after the ECO's buffers; in `release_5` the
   worst setup is +10.08 ps at SS and the worst hold +5.23 ps at FF. The chip must keep both ends of the 420 ps budget.

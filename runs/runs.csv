@@ -118,3 +118,4 @@ release_5,noc_cluster,global_route,14.4,0.0,6.2,0,,2761.2
 release_5,noc_cluster,route,,,,,0,
 release_5,noc_cluster,eco,10.0,0.0,5.1,,0,2762.3
 release_5_signoff,noc_cluster,signoff,10.1,0.0,5.2,,0,2762.3
+release_5,noc_cluster,abstract_trial,,,,,0,

@@ -147,6 +147,12 @@ and the same layout figures. The IR maps of this build are in the run record *IR
 copy* (worst copy 0, 8.55 mV on VDD). The hand-off views' checks are in the run record *Hand-off views of the tile and
 the cluster*, section Results on the release 1.1 build.
 
+``make view-accuracy`` is not a step of ``make release``; run after it in the same clone, it compared the tile's
+models with the flat tile at 25,240 arcs in the five modes and corners and passed (670 s). The least margin is 0.03 ps
+(``func`` TT, setup, ``tile_row[4]``), the model never kinder::
+
+    VIEW ACCURACY PASS: 25240 arcs in 5 modes and corners, 0 failures, 670 s
+
 The cluster abstract leaves 3,925 of the 4,320 band tracks on M6 free across the whole cluster (of 30 in a band, 28
 in 82 bands, 27 in 47, 26 in 7, and 22 or 23 in the 8 bands where a clock branch runs) and 1,327 of 2,001 M7 tracks; the list is in the integration notes, section *Free
 tracks of release 1.1*.

@@ -83,7 +83,7 @@ tile's clock tree stage on (two cells mirrored differently), and its figures bel
 | Tile static IR drop at peak power | 0.3% (tile share) | 0.190% (1.327 mV) | `release_5` |
 | Cluster static IR drop at sign-off | | 1.209% (8.462 mV) | `release_5` |
 | Static IR drop at every copy, 1.25 times peak power | 21 mV, tile part 2.625 mV | 8.55 mV worst copy (copy 0, VDD), tile part 1.75 mV, top part at most 7.28 mV, the top's own cells 8.61 mV, top 18.76 mW with its activity from the cluster workload (`make copy-ir` PASS); maps in `runs/ir_maps.rst` | `release_5` |
-| Tile timing models against the flat tile | never kinder | view-accuracy PASS, 25,240 arcs, `func` at SS, TT and FF and `shift` at SS and FF, at least 0.06 ps less kind (`runs/timing_models.rst`) | `release_2` |
+| Tile timing models against the flat tile | never kinder | view-accuracy PASS, 25,240 arcs, `func` at SS, TT and FF and `shift` at SS and FF, at least 0.03 ps less kind (`runs/release_5.rst`) | `release_5` |
 | Cluster timing models against the flat cluster | never kinder | model check PASS, `func` at SS, TT and FF and `shift` at SS and FF, resets and straps included: on every port group at least 0.24 ps less kind than flat (`runs/handoff_views.rst`) | `release_5` |
 | SLVT share of cells | at most 35% | 12.7% tile, 8.5% top, 12.4% in all; copies' clock pins 5.1 ps apart at SS | `release_5` |
 | Routing, DRC and LVS | clean | sign-off routing rules 0 (nets with a non-default rule held to the LEF spacing), 0 DRC violations, LVS traced clean at both levels; the cluster's detailed route and its ECO's route ended at 0 markers with the clock nets' double spacing | `release_5` |

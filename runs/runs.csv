@@ -119,3 +119,4 @@ release_5,noc_cluster,route,,,,,0,
 release_5,noc_cluster,eco,10.0,0.0,5.1,,0,2762.3
 release_5_signoff,noc_cluster,signoff,10.1,0.0,5.2,,0,2762.3
 release_5,noc_cluster,abstract_trial,,,,,0,
+release_6,noc_cluster,signoff,10.1,0.0,5.2,,0,2762.3

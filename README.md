@@ -30,6 +30,11 @@ trial without changing any stage input, and `make release` ran again to the end 
   every free track, 0 violations) and the IR maps (`runs/ir_maps.rst`).
 - A second build (run `release_4`) gave the same database at all 27 stages of both levels (`make compare-builds`).
 
+Run `release_6` (`runs/release_6.rst`) is one uninterrupted `make release` in a fresh clone of `7f645e9` with an
+empty build folder: `make release: PASS, both levels signed off and every check passed` after 4 h 14 min, and
+`make compare-builds` found its 27 stage databases the same as `release_5`'s, so the figures of `release_5` are its
+figures too.
+
 The commits after `7f645e9` change records and documents only. The lock check needs the locked files beside the
 checkout, which a clone has not, so the clone's runs gave it N/A; `signoff run ... --only lock` passes at both levels
 in the main checkout.
@@ -96,7 +101,7 @@ tile's clock tree stage on (two cells mirrored differently), and its figures bel
 | Power at the peak workload | | tile 19.56 mW, cluster 176.70 mW | `release_5` |
 
 Run names refer to the records in `runs/`: `runs/release_5.rst` (runs `release_5`, the release build of 1.1, and
-`release_4`, its second build), `runs/abstract_trial.rst`, `runs/release_2.rst` (run `release_2`, the release build of 1.0.1),
+`release_4`, its second build), `runs/release_6.rst` (run `release_6`, the same build in one `make release`), `runs/abstract_trial.rst`, `runs/release_2.rst` (run `release_2`, the release build of 1.0.1),
 `runs/release_3.rst` (run `release_3`, the first `make release`), `runs/cluster_eco.rst` (run `release_1`, the cluster's ECO and both sign-off runs), `runs/tile_closure.rst`, `runs/cluster_closure.rst`, `runs/ir_maps.rst`, `runs/ir_top_activity.rst` and `runs/handoff_views.rst`.
 
 ## Status

@@ -113,13 +113,16 @@ if {[info exists ::flow_scan_free]} {
 }
 
 # Resets
-# Both resets assert asynchronously and are released through a synchronizer of their own domain. fabric_rst_n is
-# also the slave's synchronous reset, which is safe at any phase of fclk because an idle slave loads the same values
-# in and out of reset. Each reset keeps a bound of one core period.
-set resets [get_ports {core_rst_n fabric_rst_n}]
-set_max_delay 833 -ignore_clock_latency -from $resets
+# core_rst_n asserts asynchronously and is released through the clk synchronizer, with a bound of one core period.
+set_max_delay 833 -ignore_clock_latency -from [get_ports core_rst_n]
 # An asynchronous reset has no hold relation to either clock
-set_false_path -hold -from $resets
+set_false_path -hold -from [get_ports core_rst_n]
+
+# fabric_rst_n is the AHB-Lite bus reset and the slave's synchronous reset. The fabric releases it synchronously to
+# fclk, so it is timed like the bus. An assertion between edges may leave the slave's registers apart for a cycle
+# while the master is in reset, and the crossing issues no request that such an edge may have loaded.
+set_input_delay {*}$fabric -max 1100 [get_ports fabric_rst_n]
+set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
 
 # Configuration crossing
 # The request and core_ready lines pass two-flop synchronizers, and the address, data and read data registers hold

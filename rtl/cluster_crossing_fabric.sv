@@ -1,11 +1,11 @@
-// Fabric side of the configuration crossing. A pending access raises the request with
-// its address and data held in registers, and the request drops once the acknowledge is
-// seen. A new request starts only while the acknowledge is seen low, 64 cycles or more
-// after the fabric reset, and while the core domain reports ready.
+// Fabric side of the configuration crossing. A pending access loads its address and data
+// into the held registers, and the request rises one cycle later and drops once the
+// acknowledge is seen. A new access starts only while the acknowledge is seen low, 64
+// cycles or more after the fabric reset, and while the core domain reports ready.
 module cluster_crossing_fabric (
   input  logic        fclk,
   input  logic        reset_n,
-  input  logic        slave_reset_n,
+  input  logic        reset_async_n,
   input  logic        core_rst_n,
 
   input  logic        access_pending,
@@ -29,7 +29,9 @@ module cluster_crossing_fabric (
   logic core_ready_seen;
   logic [6:0] settle_count;
   logic settled;
+  logic core_ready_once;
   logic request_start;
+  logic request_loaded;
 
   // Handshake lines from the core domain
   synchronizer u_acknowledge (
@@ -69,21 +71,42 @@ module cluster_crossing_fabric (
 
   assign settled = settle_count[6];
 
+  // Once the core has been seen ready after the fabric reset, a core reset ends a pending
+  // access at once, also during the hold. Until then an access waits out the hold, as the
+  // core may still be coming out of a reset of its own.
+  always_ff @(posedge fclk) begin
+    if (!reset_n) begin
+      core_ready_once <= 1'b0;
+    end else if (core_ready_seen) begin
+      core_ready_once <= 1'b1;
+    end
+  end
+
   // Request
   assign access_done = request & acknowledge_seen;
-  assign access_abort = settled & ~core_ready_seen;
+  assign access_abort = (settled | core_ready_once) & ~core_ready_seen;
 
-  // The slave's reset also stops a request from starting, because the master may have
-  // changed the write data in the cycle in which its own reset began.
-  assign request_start = access_pending & slave_reset_n & ~request & ~acknowledge_seen & settled & core_ready_seen;
+  assign request_start = access_pending & ~request_loaded & ~acknowledge_seen & settled & core_ready_seen;
 
   always_ff @(posedge fclk) begin
-    if (!reset_n | !slave_reset_n) begin
-      request <= 1'b0;
+    if (!reset_n) begin
+      request_loaded <= 1'b0;
     end else if (request_start) begin
-      request <= 1'b1;
+      request_loaded <= 1'b1;
     end else if (access_done | access_abort) begin
+      request_loaded <= 1'b0;
+    end
+  end
+
+  // A fabric reset may be asserted near the edge that loads the held registers, and the
+  // master may change the write data as it enters its own reset, so the load can be torn.
+  // The request therefore rises only at the next edge, and only if the reset synchronizer,
+  // which the assertion clears at once, still reads released.
+  always_ff @(posedge fclk) begin
+    if (!reset_n) begin
       request <= 1'b0;
+    end else begin
+      request <= request_loaded & reset_async_n & ~access_done & ~access_abort;
     end
   end
 

@@ -12,11 +12,11 @@ module cluster_reset_distribution (
   output logic [7:0] link_reset_n,
   output logic [7:0] tile_frame_start,
   output logic       config_reset_n,
-  output logic       fabric_reset_n
+  output logic       fabric_reset_n,
+  output logic       fabric_reset_async_n
 );
 
   logic core_reset_synchronized_n;
-  logic fabric_reset_synchronized_n;
   logic middle_reset_n;
   logic [1:0] half_reset_n;
   logic frame_start_sampled;
@@ -34,12 +34,12 @@ module cluster_reset_distribution (
     .clk         (fclk),
     .reset_in_n  (fabric_rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (fabric_reset_synchronized_n)
+    .reset_out_n (fabric_reset_async_n)
   );
 
   // Fabric domain
   always_ff @(posedge fclk) begin
-    fabric_reset_n <= fabric_reset_synchronized_n;
+    fabric_reset_n <= fabric_reset_async_n;
   end
 
   // Configuration logic at mid-height, as deep as the tiles

@@ -115,6 +115,7 @@ module noc_cluster (
   logic [TILES-1:0]            tile_frame_start;
   logic                        config_reset_n;
   logic                        fabric_reset_n;
+  logic                        fabric_reset_async_n;
 
   // Configuration
   logic                        access_pending;
@@ -146,23 +147,23 @@ module noc_cluster (
 
   // Resets
   cluster_reset_distribution u_reset (
-    .clk              (clk),
-    .fclk             (fclk),
-    .core_rst_n       (core_rst_n),
-    .fabric_rst_n     (fabric_rst_n),
-    .test_mode        (test_mode),
-    .frame_start      (frame_start),
-    .tile_reset_n     (tile_reset_n),
-    .link_reset_n     (link_reset_n),
-    .tile_frame_start (tile_frame_start),
-    .config_reset_n   (config_reset_n),
-    .fabric_reset_n   (fabric_reset_n)
+    .clk                  (clk),
+    .fclk                 (fclk),
+    .core_rst_n           (core_rst_n),
+    .fabric_rst_n         (fabric_rst_n),
+    .test_mode            (test_mode),
+    .frame_start          (frame_start),
+    .tile_reset_n         (tile_reset_n),
+    .link_reset_n         (link_reset_n),
+    .tile_frame_start     (tile_frame_start),
+    .config_reset_n       (config_reset_n),
+    .fabric_reset_n       (fabric_reset_n),
+    .fabric_reset_async_n (fabric_reset_async_n)
   );
 
   // The slave takes the reset port as a synchronous reset, not the synchronized copy, so
-  // that it answers a transfer in the first cycle after the release with wait states. An
-  // idle slave and an idle master load the same values in and out of reset, so a release
-  // that is not timed to fclk cannot upset it.
+  // that it answers a transfer in the first cycle after the release with wait states. The
+  // fabric releases it synchronously to fclk.
   cluster_ahb_slave u_ahb_slave (
     .fclk           (fclk),
     .reset_n        (fabric_rst_n),
@@ -186,7 +187,7 @@ module noc_cluster (
   cluster_crossing_fabric u_crossing_fabric (
     .fclk            (fclk),
     .reset_n         (fabric_reset_n),
-    .slave_reset_n   (fabric_rst_n),
+    .reset_async_n   (fabric_reset_async_n),
     .core_rst_n      (core_rst_n),
     .access_pending  (access_pending),
     .access_address  (access_address),

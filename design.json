@@ -57,7 +57,8 @@
       "+test=ahb_errors",
       "+test=stale_ack",
       "+test=frame_start",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=held_core_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,8 +35,11 @@ module cluster_ahb_master
   int           reset_edges;
   int unsigned  issued;
   int unsigned  completed;
-  int           longest_okay;
-  int           shortest_okay;
+  logic         data_follows;
+  logic         okay_ended;
+  int           longest_okay [2];
+  int           shortest_okay [2];
+  int           okay_count [2];
   logic         read_held;
   logic [31:0]  read_data_held;
   int unsigned  read_held_since;
@@ -59,8 +62,9 @@ module cluster_ahb_master
     reset_edges = 0;
     issued = 0;
     completed = 0;
-    longest_okay = 0;
-    shortest_okay = HANG_CYCLES;
+    data_follows = 1'b0;
+    okay_ended = 1'b0;
+    clear_access_lengths();
     read_held = 1'b0;
     read_data_held = '0;
     read_held_since = 0;
@@ -87,6 +91,7 @@ module cluster_ahb_master
     result.rdata = hrdata;
     result.wait_cycles = 16'(data_cycles);
     result.end_cycle = fclk_cycle;
+    result.follows = data_follows;
     result_log.push_back(result);
     completed++;
     if (is_transfer(data_command) && !data_command.write) begin
@@ -103,10 +108,13 @@ module cluster_ahb_master
         ((hrdata ^ data_command.expect_data) & data_command.expect_mask) != 0)
       fail($sformatf("ahb: %s returned 0x%08h, expected 0x%08h", describe(data_command), hrdata,
                      data_command.expect_data & data_command.expect_mask));
-    if (resp == RESP_OKAY && is_transfer(data_command) && data_cycles > longest_okay)
-      longest_okay = data_cycles;
-    if (resp == RESP_OKAY && is_transfer(data_command) && data_cycles < shortest_okay)
-      shortest_okay = data_cycles;
+    if (resp == RESP_OKAY && is_transfer(data_command)) begin
+      okay_count[data_follows]++;
+      if (data_cycles > longest_okay[data_follows])
+        longest_okay[data_follows] = data_cycles;
+      if (data_cycles < shortest_okay[data_follows])
+        shortest_okay[data_follows] = data_cycles;
+    end
   endtask
 
   always @(posedge fclk) begin
@@ -129,11 +137,13 @@ module cluster_ahb_master
       address_valid = 1'b0;
       error_started = 1'b0;
       data_cycles = 0;
+      data_follows = 1'b0;
       hsel <= 1'b0;
       htrans <= HTRANS_IDLE;
       hwrite <= 1'b0;
     end else begin
       reset_edges = 0;
+      okay_ended = 1'b0;
 
       // Read data holds from one OKAY read to the next, across writes and core resets. A read that ends with ERROR
       // stops the check, because the interface leaves its data open.
@@ -157,6 +167,7 @@ module cluster_ahb_master
           fail($sformatf("ahb: %s, ERROR response of one cycle", describe(data_command)));
         if (hready) begin
           complete(hresp ? RESP_ERROR : RESP_OKAY);
+          okay_ended = !hresp;
           data_valid = 1'b0;
         end else begin
           error_started = hresp;
@@ -171,6 +182,7 @@ module cluster_ahb_master
       if (hready) begin
         data_valid = address_valid;
         data_command = address_command;
+        data_follows = okay_ended;
         data_cycles = 0;
         error_started = 1'b0;
         hwdata <= address_valid && address_command.write ? address_command.wdata : $urandom;
@@ -225,17 +237,25 @@ module cluster_ahb_master
     result = result_log[$];
   endtask
 
-  function automatic int longest_access();
-    return longest_okay;
+  // Lengths of the accesses that ended with OKAY, in data-phase cycles, by what came before the address phase
+  function automatic int longest_access(input int follows);
+    return longest_okay[follows];
   endfunction
 
-  function automatic int shortest_access();
-    return shortest_okay;
+  function automatic int shortest_access(input int follows);
+    return shortest_okay[follows];
+  endfunction
+
+  function automatic int access_count(input int follows);
+    return okay_count[follows];
   endfunction
 
   function automatic void clear_access_lengths();
-    longest_okay = 0;
-    shortest_okay = HANG_CYCLES;
+    for (int follows = 0; follows < 2; follows++) begin
+      longest_okay[follows] = 0;
+      shortest_okay[follows] = HANG_CYCLES;
+      okay_count[follows] = 0;
+    end
   endfunction
 
 endmodule

@@ -55,11 +55,16 @@ package cluster_bench_pkg;
     logic [31:0] expect_mask;
   } ahb_command_t;
 
+  // An access follows when its address phase was the last cycle of an access that ended with OKAY
+  localparam int AFTER_IDLE = 0;
+  localparam int AFTER_OKAY = 1;
+
   typedef struct packed {
     logic [1:0]  resp;
     logic [31:0] rdata;
     logic [15:0] wait_cycles;
     logic [31:0] end_cycle;
+    logic        follows;
   } ahb_result_t;
 
   // a flit in flight, as the sender recorded it

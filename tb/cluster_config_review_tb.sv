@@ -36,8 +36,8 @@ module cluster_config_review_tb;
   localparam int HOLD_FCLK_CYCLES = 64;
   localparam int TILE_SPACING = 4;
   localparam int PLAN_SPACING = 6;
-  localparam int SHORTEST_ACCESS = 8;
-  localparam int LONGEST_ACCESS = 9;
+  localparam int SHORTEST_ACCESS = 9;
+  localparam int LONGEST_ACCESS = 10;
 
   // run limits
   localparam real TIME_LIMIT_NS = 200000.0;

@@ -4,7 +4,6 @@
 module noc_cluster_tb;
   import cluster_bench_pkg::*;
 
-  localparam real FABRIC_PERIOD_NS = 2.5;
   localparam real WATCHDOG_NS = 90000.0;
   localparam int BE_OFF = 0;
   localparam int BE_FIXED = 1;
@@ -30,6 +29,17 @@ module noc_cluster_tb;
   // granted in L-1 and L
   localparam int DROP_LOSS_LIMIT = 4;
 
+  // fclk cycles of an OKAY access with its address phase, after an idle cycle or an ERROR and with the address phase
+  // in the last cycle of an OKAY access. At the rated clocks they do not depend on the phase of fclk against clk. A clk
+  // period above a third of fclk's adds one cycle at some phases.
+  localparam int ACCESS_SHORTEST [2] = '{9, 10};
+  localparam int ACCESS_LONGEST [2] = '{9, 10};
+
+  // A core reset ends an access that waits out the hold after a fabric reset by the fifth fclk edge after it falls: two
+  // edges through the flops behind the cleared core_ready synchronizer, one that starts the ERROR response, and two
+  // that end its cycles
+  localparam int HELD_ERROR_EDGES = 5;
+
   // Data-phase cycles of the ERROR response to an access sampled at the first, second and third fclk edge after a
   // core reset pulse that falls between two edges. Later the answer depends on the phase of the two clocks.
   localparam int PULSE_ERROR_CYCLES [3] = '{4, 3, 3};
@@ -37,6 +47,7 @@ module noc_cluster_tb;
   // run settings
   string test_name;
   real   period_ns;
+  real   fabric_period_ns;
   real   fabric_phase_ns;
   int    row;
   int    column;
@@ -1237,7 +1248,7 @@ module noc_cluster_tb;
   endtask
 
   // An identity read on an idle bus returns the slot counter of the cycle after the copy took the read. The slave
-  // raises the request at the end of the first data-phase cycle, and the copy takes the access in the fifth or sixth
+  // raises the request at the end of the second data-phase cycle, and the copy takes the access in the fifth or sixth
   // clk cycle that starts after that fclk edge. An fclk edge that meets a clk edge may be counted in either cycle,
   // which adds one earlier cycle to the window.
   task automatic check_slot_reads(input int copy, input int reads);
@@ -1254,7 +1265,7 @@ module noc_cluster_tb;
       wait_fabric_cycles(6 + read);
       #(0.29 * read);
       u_ahb.transfer(command(1'b0, tile_address(copy, IDENTITY_WORD), '0), result);
-      request_cycle = cycle_at_fclk[(result.end_cycle - result.wait_cycles + 1) % 64];
+      request_cycle = cycle_at_fclk[(result.end_cycle - result.wait_cycles + 2) % 64];
       slot = int'(result.rdata[20:16]);
       seen = 1'b0;
       for (int late = 5; late <= 7; late++)
@@ -1844,12 +1855,114 @@ module noc_cluster_tb;
     pass();
   endtask
 
+  function automatic logic [31:0] reset_value(input int word);
+    return word >= BUCKET_WORD && word < BUCKET_WORD + CONNECTIONS ? BUCKET_RESET : 32'd0;
+  endfunction
+
+  // An access in the first fclk cycle after a fabric reset waits out the hold, and a short core reset meets it there
+  task automatic run_held_core_reset();
+    localparam int TRIALS = 8;
+    int           copy [TRIALS];
+    int           word [TRIALS];
+    int           delay [TRIALS];
+    int           width [TRIALS];
+    logic [31:0]  first_value [TRIALS];
+    logic [31:0]  held_value [TRIALS];
+    logic         write;
+    int unsigned  released;
+    int unsigned  fall_cycle;
+    int           attempts;
+    int           latest_error;
+    string        kind;
+    string        outcome;
+    ahb_command_t access;
+    ahb_result_t  result;
+    ahb_result_t  first;
+    power_on(8, 2);
+    copy = '{6, 3, 1, 6, 0, 5, 7, 2};
+
+    // Every function call in an assignment pattern but the first gives 0 in Verilator 5.046 (its SIDEEFFECT
+    // warning), so the words are set one by one
+    word[0] = quantum_word(2, 0);
+    word[1] = slot_word(PORT_SOUTH, 17);
+    word[2] = BUCKET_WORD + 5;
+    word[3] = quantum_word(2, 0);
+    word[4] = slot_word(PORT_WEST, 2);
+    word[5] = BUCKET_WORD + 11;
+    word[6] = quantum_word(0, 3);
+    word[7] = slot_word(PORT_EAST, 30);
+
+    delay = '{40, 52, 80, 64, 47, 71, 58, 76};
+    width = '{1, 2, 4, 3, 2, 1, 3, 4};
+    first_value = '{32'h15, 32'h6, 32'h0003_0040, 32'h2A, 32'h5, 32'h0002_0077, 32'h3F, 32'h7};
+    held_value = '{32'h7, 32'h0, 32'h0001_00C0, 32'h0, 32'h4, 32'h0, 32'h21, 32'h0};
+    latest_error = 0;
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      write = trial % 2 == 0;
+      kind = write ? "write" : "read";
+      write_register(copy[trial], word[trial], first_value[trial]);
+      check_register(copy[trial], word[trial], first_value[trial]);
+      ahb_sync();
+
+      // fabric reset across one fclk edge, then the access in the first cycle after the release
+      @(negedge fclk);
+      #(0.3 + 0.11 * trial);
+      pulse_fabric_reset(1);
+      released = fclk_cycle;
+      access = command(write, tile_address(copy[trial], word[trial]), held_value[trial]);
+      access.expect_resp = RESP_ANY;
+      u_ahb.drive_now(access);
+
+      // core reset while the access waits out the hold
+      wait_cycles(delay[trial]);
+      #(0.07 * trial);
+      if (u_ahb.completed == u_ahb.issued)
+        fail($sformatf("a %s in the first cycle after a fabric reset ended within %0d clk cycles, inside the hold", kind,
+                       delay[trial]));
+      fall_cycle = fclk_cycle;
+      core_rst_n = 1'b0;
+      #(period_ns * width[trial]);
+      core_rst_n = 1'b1;
+      u_ahb.wait_idle();
+      result = u_ahb.result_log[$];
+      outcome = result.resp == RESP_ERROR ? "ERROR" : "OKAY";
+      $display("trial %0d: %s of copy %0d word 0x%03h, core_rst_n low for %0.3f ns from %0d clk cycles after the address phase, ended with %s %0d fclk cycles after the release, at edge %0d after the core reset",
+               trial, kind, copy[trial], word[trial], period_ns * width[trial], delay[trial], outcome,
+               result.end_cycle - released, result.end_cycle - fall_cycle + 1);
+      if (result.resp != RESP_ERROR)
+        fail($sformatf("a %s of copy %0d word 0x%03h held after a fabric reset ended with OKAY %0d fclk cycles after the release, although core_rst_n was low for %0.3f ns from %0d clk cycles after its address phase",
+                       kind, copy[trial], word[trial], result.end_cycle - released, period_ns * width[trial], delay[trial]));
+      if (result.end_cycle - fall_cycle + 1 > HELD_ERROR_EDGES)
+        fail($sformatf("a held %s ended with ERROR at the fclk edge %0d after core_rst_n fell, expected by edge %0d", kind,
+                       result.end_cycle - fall_cycle + 1, HELD_ERROR_EDGES));
+      if (int'(result.end_cycle - fall_cycle + 1) > latest_error)
+        latest_error = int'(result.end_cycle - fall_cycle + 1);
+
+      // the word holds its reset value, and the core answers again
+      until_okay(command(1'b0, tile_address(copy[trial], word[trial]), '0), 1'b0, result, attempts, first);
+      if (result.rdata != reset_value(word[trial]))
+        fail($sformatf("copy %0d word 0x%03h reads 0x%08h after a held %s and a core reset, expected its reset value 0x%08h",
+                       copy[trial], word[trial], result.rdata, kind, reset_value(word[trial])));
+      write_register(copy[trial], word[trial], held_value[trial] ^ first_value[trial]);
+      check_register(copy[trial], word[trial], held_value[trial] ^ first_value[trial]);
+      write_register(copy[trial], word[trial], reset_value(word[trial]));
+      ahb_sync();
+    end
+    $display("FIGURE held_core_reset_error_fclk_edges %0d", latest_error);
+    wait_all_ready(50);
+    drain(200);
+    check_error_registers();
+    pass();
+  endtask
+
   // ERROR responses, zero-wait IDLE and BUSY, and the register fields
   task automatic run_ahb_errors();
     ahb_command_t access;
     logic [31:0] address;
     logic [31:0] identity;
     int          paced;
+    string       place;
     power_on(40, 1);
     for (int copy = 0; copy < COPIES; copy++) begin
       access = command(1'b0, tile_address(copy, IDENTITY_WORD), '0);
@@ -1944,11 +2057,19 @@ module noc_cluster_tb;
     access.expect_mask = 32'hFFE0_FFFF;
     u_ahb.issue(access);
     ahb_sync();
-    $display("FIGURE ahb_access_fclk_cycles %0d", u_ahb.longest_access() + 1);
-    $display("FIGURE ahb_shortest_access_fclk_cycles %0d", u_ahb.shortest_access() + 1);
-    if (u_ahb.longest_access() + 1 > 9 || u_ahb.shortest_access() + 1 < 8)
-      fail($sformatf("AHB accesses took %0d to %0d fclk cycles with their address phase, expected 8 or 9",
-                     u_ahb.shortest_access() + 1, u_ahb.longest_access() + 1));
+    $display("AHB access fclk cycles with the address phase: %0d to %0d after an idle cycle (%0d accesses), %0d to %0d after an OKAY access (%0d)",
+             u_ahb.shortest_access(AFTER_IDLE) + 1, u_ahb.longest_access(AFTER_IDLE) + 1, u_ahb.access_count(AFTER_IDLE),
+             u_ahb.shortest_access(AFTER_OKAY) + 1, u_ahb.longest_access(AFTER_OKAY) + 1, u_ahb.access_count(AFTER_OKAY));
+    $display("FIGURE ahb_access_fclk_cycles %0d", u_ahb.longest_access(AFTER_OKAY) + 1);
+    $display("FIGURE ahb_shortest_access_fclk_cycles %0d", u_ahb.shortest_access(AFTER_IDLE) + 1);
+    for (int follows = AFTER_IDLE; follows <= AFTER_OKAY; follows++) begin
+      place = follows == AFTER_OKAY ? "after an OKAY access" : "after an idle cycle";
+      if (u_ahb.access_count(follows) == 0 || u_ahb.shortest_access(follows) + 1 < ACCESS_SHORTEST[follows] ||
+          u_ahb.longest_access(follows) + 1 > ACCESS_LONGEST[follows])
+        fail($sformatf("%0d AHB accesses %s took %0d to %0d fclk cycles with their address phase, expected %0d to %0d",
+                       u_ahb.access_count(follows), place, u_ahb.shortest_access(follows) + 1,
+                       u_ahb.longest_access(follows) + 1, ACCESS_SHORTEST[follows], ACCESS_LONGEST[follows]));
+    end
 
     // pacing: of the buckets of copy 4 only connection 0 fills, at a quarter flit per cycle
     for (int connection = 0; connection < CONNECTIONS; connection++) begin
@@ -1997,13 +2118,14 @@ module noc_cluster_tb;
     ahb_sync();
 
     // Each access that ends with OKAY makes exactly one tile access, so a flag raised after a W1C write is in force
-    // stays set, whether it is raised while the transfer still waits or after it has ended. wait_access_phase(1)
-    // returns at the falling fclk edge after the first data-phase cycle; by the access timing of the Interface
-    // (section Configuration port) the write is in force eight clk cycles after that cycle's end at the latest, and the
-    // earliest flit below is pushed eight clk cycles after the falling edge. The offsets run past the transfer's end.
+    // stays set, whether it is raised while the transfer still waits or after it has ended. wait_access_phase(2)
+    // returns at the falling fclk edge after the second data-phase cycle, at whose end the request rises; by the access
+    // timing of the Interface (section Configuration port) the write is in force eight clk cycles after that cycle's
+    // end at the latest, and the earliest flit below is pushed eight clk cycles after the falling edge. The offsets
+    // run past the transfer's end.
     for (int offset = 8; offset <= 32; offset += 2) begin
       write_register(4, ERROR_WORD, 32'h0000_0100);
-      wait_access_phase(1);
+      wait_access_phase(2);
       wait_cycles(offset);
       tokenless[4].push_back(make_flit(BE, 1, row + 4, other_column, random_payload()));
       ahb_sync();
@@ -2225,25 +2347,42 @@ module noc_cluster_tb;
 
   // Clocks, watchdog and run selection
 
+  // Each half period is rounded to the 1 ps step on its own, so an odd period in ps keeps its length, as 833 ps
+  // does with a low phase of 417 ps and a high phase of 416 ps
+  task automatic run_clock(ref logic clock, input real clock_period_ns);
+    int period_ps;
+    period_ps = int'(clock_period_ns * 1000.0);
+    forever begin
+      #(0.001 * (period_ps - period_ps / 2));
+      clock = 1'b1;
+      #(0.001 * (period_ps / 2));
+      clock = 1'b0;
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.833;
+    if (!$value$plusargs("fabric_period_ns=%f", fabric_period_ns))
+      fabric_period_ns = 2.5;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    fabric_phase_ns = 0.137;
-    for (int index = 0; index < test_name.len(); index++)
-      fabric_phase_ns += 0.001 * ((test_name[index] * 379 + index * 53) % 787);
-    while (fabric_phase_ns >= FABRIC_PERIOD_NS)
-      fabric_phase_ns -= FABRIC_PERIOD_NS;
+    if (!$value$plusargs("fabric_phase_ns=%f", fabric_phase_ns)) begin
+      fabric_phase_ns = 0.137;
+      for (int index = 0; index < test_name.len(); index++)
+        fabric_phase_ns += 0.001 * ((test_name[index] * 379 + index * 53) % 787);
+    end
+    while (fabric_phase_ns >= fabric_period_ns)
+      fabric_phase_ns -= fabric_period_ns;
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    run_clock(clk, period_ns);
   end
 
   initial begin
     fclk = 1'b0;
     #0.01;
     #(fabric_phase_ns);
-    forever #(FABRIC_PERIOD_NS / 2.0) fclk = ~fclk;
+    run_clock(fclk, fabric_period_ns);
   end
 
   initial begin
@@ -2260,19 +2399,21 @@ module noc_cluster_tb;
     test_mode = 1'b0;
     scan_in = '0;
     #0.001;
-    $display("run %s: clk period %0.3f ns, fclk phase %0.3f ns", test_name, period_ns, fabric_phase_ns);
+    $display("run %s: clk period %0.3f ns, fclk period %0.3f ns and phase %0.3f ns", test_name, period_ns,
+             fabric_period_ns, fabric_phase_ns);
     case (test_name)
-      "workload":       run_workload();
-      "aligned":        run_aligned();
-      "core_reset":     run_core_reset();
-      "fabric_reset":   run_fabric_reset();
-      "core_reset_ahb": run_core_reset_ahb();
-      "first_access":   run_first_access();
-      "ahb_errors":     run_ahb_errors();
-      "stale_ack":      run_stale_ack();
-      "frame_start":    run_frame_start();
-      "test_mode":      run_test_mode();
-      default:          fail($sformatf("unknown run %s", test_name));
+      "workload":        run_workload();
+      "aligned":         run_aligned();
+      "core_reset":      run_core_reset();
+      "fabric_reset":    run_fabric_reset();
+      "core_reset_ahb":  run_core_reset_ahb();
+      "first_access":    run_first_access();
+      "ahb_errors":      run_ahb_errors();
+      "stale_ack":       run_stale_ack();
+      "frame_start":     run_frame_start();
+      "test_mode":       run_test_mode();
+      "held_core_reset": run_held_core_reset();
+      default:           fail($sformatf("unknown run %s", test_name));
     endcase
   end
 

@@ -10,6 +10,9 @@ package cluster_copy_port_monitor_pkg;
   // fabric reset dropped it. That takes a few clk cycles, while the next transfer waits out the 64-cycle hold.
   localparam realtime ABORT_REACH_NS = 20.0;
 
+  // A transfer that starts after a fabric reset reaches no copy within this many fclk edges of the release
+  localparam int HOLD_FCLK_CYCLES = 64;
+
   typedef enum logic [1:0] {
     IN_DATA_PHASE,
     ENDED_OKAY,
@@ -35,6 +38,8 @@ package cluster_copy_port_monitor_pkg;
   int          copies_watched = 0;
   int          accesses = 0;
   int          errors = 0;
+  int          first_after_reset = 0;
+  int          edges_since_release = HOLD_FCLK_CYCLES;
 
   function automatic void report(input string text);
     errors++;
@@ -116,6 +121,9 @@ package cluster_copy_port_monitor_pkg;
       if (transfers[index].copy == copy && transfers[index].write == write && transfers[index].word == word &&
           (!write || transfers[index].wdata == wdata)) begin
         transfers[index].taken = 1'b1;
+        if (index >= first_after_reset && edges_since_release < HOLD_FCLK_CYCLES)
+          report($sformatf("copy %0d took a %s %0d fclk edges after the fabric reset, inside the hold", copy,
+                           transfer_text(transfers[index]), edges_since_release));
         return;
       end
       if (transfers[index].outcome == IN_DATA_PHASE)
@@ -250,14 +258,18 @@ module cluster_ahb_transfer_monitor
 
   // The slave takes the reset port as a synchronous reset, so a fabric reset seen at an fclk edge aborts the data phase
   // at that edge. The write data is taken at the end of the first data-phase cycle, the earliest edge at which the
-  // slave can raise its request.
+  // crossing loads its held registers.
   always @(posedge fclk) begin
     if (!fabric_rst_n) begin
       if (data_phase)
         transfer_end(ABORTED);
       data_phase = 1'b0;
       armed = 1'b1;
+      first_after_reset = transfers.size();
+      edges_since_release = 0;
     end else if (armed) begin
+      if (edges_since_release < HOLD_FCLK_CYCLES)
+        edges_since_release++;
       if (data_phase && first_data_cycle)
         transfer_data(ahb_hwdata);
       first_data_cycle = 1'b0;

@@ -85,7 +85,10 @@ Cluster bench
 
 The cluster bench acts as the AHB-Lite master, the eight endpoint bridges (credits, tokens, readies and GT injection by
 slot counted from ``frame_start``), the cross-link partners, and the column partners north of copy 0 and south of copy
-7. ``fclk`` runs at 2.5 ns with a phase that the runs vary.
+7. ``fclk`` runs at 2.5 ns with a phase that each run derives from its name. ``+fabric_period_ns`` and
+``+fabric_phase_ns`` set the ``fclk`` period and the delay of its first rising edge, for measurements away from the
+rated clocks, and the sign-off runs leave them at their defaults. The bench rounds each half period of both clocks to
+1 ps on its own, so ``clk`` runs at exactly 833 ps (417 ps low, 416 ps high).
 
 .. list-table::
    :header-rows: 1
@@ -123,10 +126,11 @@ slot counted from ``frame_start``), the cross-link partners, and the column part
        without a token and a flit without a credit at copy 4. Thirteen W1C writes of a clear ``error`` bit, each
        followed by a flit without a token at a later offset, from after the write is in force to past the
        transfer's end.
-     - Two-cycle ERROR for the faulty accesses, zero-wait OKAY for IDLE and BUSY. Every good access takes 8 or 9
-       ``fclk`` cycles with its address phase (``FIGURE ahb_shortest_access_fclk_cycles`` and ``FIGURE
-       ahb_access_fclk_cycles``). The dropped flits set their error bits, and a bit raised after a W1C write is
-       in force reads back set.
+     - Two-cycle ERROR for the faulty accesses, zero-wait OKAY for IDLE and BUSY. A good access takes 9 ``fclk``
+       cycles with its address phase after an idle cycle or an ERROR (``FIGURE ahb_shortest_access_fclk_cycles``),
+       and 10 when its address phase is the last cycle of an OKAY access (``FIGURE ahb_access_fclk_cycles``), as
+       measured at the rated clocks (see AHB access length). The dropped flits set their error bits, and a bit
+       raised after a W1C write is in force reads back set.
    * - ``stale_ack``
      - A short fabric reset right after the request of a read is raised, so that the acknowledge comes after the reset
        ends.
@@ -135,14 +139,51 @@ slot counted from ``frame_start``), the cross-link partners, and the column part
      - A ``frame_start`` pulse in mid-frame, then six identity reads of copies 0, 3 and 6 each on an idle bus.
      - All eight slot counters take the same phase, seen in the ownership at the ports. The slot field of each
        identity read is the counter of the sixth or seventh ``clk`` cycle after the ``fclk`` edge at which the request
-       rose (Interface, section Configuration port), or of the fifth where the two edges meet. An access that reached
-       its copy twice would return a later slot.
+       rose, the end of the second data-phase cycle (Interface, section Configuration port), or of the fifth where the
+       two edges meet. An access that reached its copy twice would return a later slot.
    * - ``test_mode``
      - ``test_mode`` held high, so that both reset synchronizers are bypassed. A core reset in mid-traffic and a fabric
        reset with traffic running, each followed by an AHB access in the first cycle after it.
      - The readies rise at the fourth ``clk`` edge after the core reset is released, two edges earlier than in
        functional mode. The access after the core reset gets ERROR until the core is ready and then reads the reset
        value. The access after the fabric reset completes after the 64-cycle hold with the data written before it.
+   * - ``held_core_reset``
+     - A fabric reset across one ``fclk`` edge, an AHB access in the first cycle after its release, and a core reset
+       of 1 to 4 ``clk`` cycles 40 to 80 ``clk`` cycles after the address phase, while the access waits out the hold.
+       Eight trials over several copies and words, writes and reads in turn.
+     - The access is still waiting when the core reset falls and ends with ERROR by the fifth ``fclk`` edge after it.
+       Once the core answers, the word reads its reset value, and a write and a read of it end with OKAY.
+
+AHB access length
+~~~~~~~~~~~~~~~~~
+
+The slave raises the crossing's request at the end of the second data-phase cycle, and the access ends once the
+acknowledge has come back through its synchronizer. We count the length of an access in ``fclk`` cycles from its
+address phase to its last data-phase cycle, both included. An access whose address phase is the last cycle of an OKAY
+access finds the acknowledge of that access still high, so it takes one cycle more than an access with an idle cycle
+or an ERROR in front. The ``ahb_errors`` run tells the two kinds apart and holds each to the lengths below at the rated
+clocks.
+
+We measured the lengths with the ``ahb_errors`` run at ``4c27f20`` for each pair of clock periods in the table,
+setting ``+period_ns`` and ``+fabric_period_ns`` and sweeping ``+fabric_phase_ns`` over one ``clk`` period in steps of
+1 ps, one run per step. Each run makes 44 OKAY accesses, and as the clocks drift apart they meet many phases.
+
+==========  ==========  ====================  =====================  =====
+``clk``     ``fclk``    After an idle cycle   After an OKAY access   Runs
+==========  ==========  ====================  =====================  =====
+833 ps      2,500 ps    9                     10                     833
+833 ps      2,499 ps    9 to 11               10 to 12               833
+834 ps      2,500 ps    9 or 10               10 or 11               834
+840 ps      2,500 ps    9 or 10               10 or 11               840
+845 ps      2,500 ps    9 or 10               10 or 11               845
+850 ps      2,500 ps    9 or 10               10 or 11               850
+==========  ==========  ====================  =====================  =====
+
+At the rated clocks the length does not depend on the phase. Once three ``clk`` periods are longer than one ``fclk``
+period, some phases add a cycle. At 2,499 ps the clocks keep their phase, and at the one phase that puts every ``fclk``
+edge on a ``clk`` edge (``+fabric_phase_ns=0.823``) both synchronizers take the other side's change one cycle late, as
+a real synchronizer may when it resolves late. Those runs gave 10 or 11 cycles after an idle cycle and 12 after an OKAY
+access, and every other phase gave 9 and 10. Before the request was moved to the second data-phase cycle, every length in the table was one cycle shorter.
 
 Reference model
 ---------------
@@ -221,7 +262,7 @@ one, while the transfer still waits or just after it ends. It had been held to c
 write carries the same value. That holds for the read-write registers but not for the W1C ``error`` register: a
 repeated clear also clears a flag that was raised between the access and its repeat. The ``ahb_errors`` run now checks
 this. It writes 1 to a clear ``error`` bit of copy 4 thirteen times and sends a west flit without a token at a
-different time after each write's first data-phase cycle, from after the write is in force by the access timing of the
+different time after each write's second data-phase cycle, from after the write is in force by the access timing of the
 Interface (section Configuration port) to past the transfer's end, and each time reads the bit back set. The mutant
 fails it at the first offset. Before that check the survivor showed only at the copies' configuration pins (one tile
 access per transfer). The sign-off command runs the bench unchanged on the
@@ -236,18 +277,28 @@ The earlier survivor in which the crossing's ``access_busy`` loses its stage ter
 several times, was drawn again. The identity reads of the ``frame_start`` run now catch it, because the read data comes
 from a repeat and its slot field is several cycles late.
 
+The draw at ``4c27f20``, after the request moved to the second data-phase cycle, left a new survivor in control logic:
+the fabric side's ``core_ready_retimed`` flops without their fabric reset (the reset condition stuck at 1). They then
+keep the core's ready through a fabric reset, and the fabric side takes the core as seen ready two ``fclk`` cycles
+earlier after the release. That shows only for a core reset in the window given under What is not covered, where the
+mutant ends at once, with ERROR, some accesses that the RTL lets wait out the hold and end with OKAY. Over those trials,
+run by hand on the mutated RTL, every outcome it changed was such an OKAY turned into ERROR. A test could catch
+it only by requiring that OKAY, which performs a write after the core reset, so we leave it until the RTL's behaviour
+in that window is settled.
+
 The latest mutants checks (``signoff run signoff/NAME.toml --only lock,design,bench,mutants``, at the cluster with
-``coverage`` as well) gave these figures:
+``coverage`` as well, and at ``4c27f20`` without ``lock``) gave these figures:
 
 =======  ====================  ====================  ================================  ==========
 Level    Mutants caught        Control mutants       Measured at                       Wall time
 =======  ====================  ====================  ================================  ==========
 tile     30 of 30              20 of 20              ``c46b77f``                       90 s
-cluster  29 of 30              20 of 20              ``f74dea7``                       108 s
+cluster  29 of 30              19 of 20              ``4c27f20``                       212 s
 =======  ====================  ====================  ================================  ==========
 
-The cluster's miss is the survivor above, and three more control mutants were proved to change no output and
-replaced. At ``10bffce``, before the W1C check, the cluster's figures were 29 of 30 and 19 of 20, the second miss being
+The cluster's misses are the ``error_first_cycle`` and ``core_ready_retimed`` survivors above, and two more control mutants were proved to change no output and
+replaced. At ``f74dea7``, before the request moved to the second data-phase cycle, the cluster caught 29 of 30 and 20
+of 20. At ``10bffce``, before the W1C check, the cluster's figures were 29 of 30 and 19 of 20, the second miss being
 the request dropped after one ``fclk`` cycle. In the tile draw the command set aside one mutant by its own rule, an inverted scan enable of an entry clock
 gate that shows only in scan mode, and drew another in its place.
 
@@ -258,7 +309,7 @@ cluster bench also runs the tile's modules, so they count at both levels.
 Level    Lines                Branches             Measured at                       Wall time
 =======  ===================  ===================  ================================  ==========
 tile     100% (278 of 278)    100% (119 of 119)    ``c46b77f``                       52 s
-cluster  100% (428 of 428)    100% (172 of 172)    ``10bffce``                       132 s
+cluster  100% (438 of 438)    100% (177 of 177)    ``4c27f20``                       203 s
 =======  ===================  ===================  ================================  ==========
 
 Each wall time is for the whole check on a machine that other jobs were loading, and most of it goes to Verilator's
@@ -325,6 +376,8 @@ One access per transfer  An AHB transfer that ends with OKAY makes exactly one a
                          cycle. One that ends with ERROR makes none, unless the copy is reset after the access (a core
                          reset that meets the access). One that a fabric reset aborts makes one or none, no later than
                          20 ns after the reset. An access that answers no open transfer is an error.
+Hold                     A transfer whose address phase comes after a fabric reset makes no access within 64 ``fclk``
+                         edges of the release.
 =======================  ===========================================================================================
 
 ``make copy-port-monitor`` runs ``scripts/run_copy_port_monitor.sh build/copy_port_monitor``, and ``make test``
@@ -336,26 +389,27 @@ error. A missing tool or source, a failed build, a run that ends without both re
 script takes about 100 s, of which 82 s is the build. The C++ is compiled without optimization, because the bench's
 test process becomes one very large function that takes several minutes to compile at ``-O1``.
 
-At ``013cc13`` every run passed, with these counts over the eight copies:
+At ``4c27f20`` every run passed, with these counts over the eight copies:
 
-==================  ========  ====  ==============================  ==============================
-Run                 Accesses  OKAY  ERROR (taken before the reset)  Aborted by a fabric reset
-                                                                    (taken)
-==================  ========  ====  ==============================  ==============================
-``workload``        520       520   0                               0
-``aligned``         60        60    0                               0
-``core_reset``      16        16    0                               0
-``fabric_reset``    336       333   0                               4 (3)
-``core_reset_ahb``  169       164   130 (5)                         0
-``first_access``    144       144   6                               0
-``ahb_errors``      98        98    12                              0
-``stale_ack``       191       185   0                               7 (6)
-``frame_start``     74        74    12                              0
-``test_mode``       21        21    3                               0
-==================  ========  ====  ==============================  ==============================
+===================  ========  ====  ==============================  ==============================
+Run                  Accesses  OKAY  ERROR (taken before the reset)  Aborted by a fabric reset
+                                                                     (taken)
+===================  ========  ====  ==============================  ==============================
+``workload``         520       520   0                               0
+``aligned``          60        60    0                               0
+``core_reset``       16        16    0                               0
+``fabric_reset``     335       333   0                               4 (2)
+``core_reset_ahb``   164       158   132 (6)                         0
+``first_access``     144       144   6                               0
+``ahb_errors``       137       137   12                              0
+``stale_ack``        190       185   0                               7 (5)
+``frame_start``      74        74    12                              0
+``test_mode``        21        21    3                               0
+``held_core_reset``  56        56    26                              0
+===================  ========  ====  ==============================  ==============================
 
-With the W1C check added to ``ahb_errors`` (at ``f74dea7``), that run makes 137 accesses, 137 OKAY, and every run
-passed again.
+None of the 26 ERROR transfers of ``held_core_reset`` reached a copy, so the eight held accesses made no tile access
+between their address phase and their ERROR.
 
 We ran the script on edited copies of the RTL, each with one line changed. It failed on every one, and the monitor
 reported errors in the runs below.
@@ -400,6 +454,10 @@ reported errors in the runs below.
      - 10 of 10
      - 1
      - A repeated write at copy 0 with no transfer
+   * - Fabric side ``request_start`` without ``settled`` (the hold)
+     - 9 of 11
+     - 3
+     - Copy 0 takes a write 20 ``fclk`` edges after the power-on release (``workload``)
 
 The ``core_reset`` and ``fabric_reset`` runs write no register of copies 0 to 3, so they miss the bit 24 edit. Only
 ``core_reset_ahb`` has a core reset arrive while an access sits in the half registers, so only it catches the loads in
@@ -416,6 +474,12 @@ What is not covered
   them at the pins on the RTL.
 - Metastability is not simulated. The benches run two-state, and the synchronizers are held to their schemes
   structurally by the crossings check.
+- A core reset that falls within the first four ``fclk`` cycles after a fabric reset release, while an access from the
+  first cycle after the release waits out the hold, is not tested. In this window the fabric side has not yet seen
+  ``core_ready`` after the release, so the access keeps waiting. We ran the ``held_core_reset`` trials at
+  ``3822938`` with one-cycle core resets falling 0 to 31 ``clk`` cycles after the address phase. Up to 12 cycles, some
+  of them ended with OKAY after the hold, and a held write was then performed after the core reset. From 13 cycles on,
+  every trial ended with ERROR.
 - The benches run at the package's ``BUFFER_DEPTH``. The tile bench and the reference model carry their expected
   figures for depths 4 and 5, and the tile bench was run at both. The cluster bench was run at depth 5 only.
 - The scan chains are checked by shift simulation. No test patterns are generated and no fault coverage is measured.

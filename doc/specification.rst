@@ -38,8 +38,8 @@ Every flit is routed on its own, so there is no packet lock. A tile compares the
 and sends the flit north or south until the row matches, then east if the column differs, and west to the endpoint when
 both match. A flit therefore crosses between the columns at most once and turns only from a column link to the cross
 link or to the endpoint. The channel dependencies have no cycle, and the routing cannot deadlock. Flits of one channel on
-one path stay in order because every buffer is a FIFO. The crossbar is a full 4x4, so a U-turn would be legal, but this
-routing never produces one.
+one path stay in order because every buffer is a FIFO. The crossbar is a full 4x4, so a U-turn is legal. The only one
+that this routing produces is a west flit addressed to its own tile, which goes back out to the endpoint.
 
 The tile takes its row and column from strap inputs. The top ties copy k to ``cluster_row`` + k and ``cluster_column``.
 

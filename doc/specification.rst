@@ -138,7 +138,7 @@ Event                                  Sender credits    Receiver occupancy    R
 Sender ready falls                     0 (held)          2                     2
 Receiver forwards both flits           0 (held)          0                     4
 Sender leaves reset, ready rises       0                 0                     4
-After four more cycles                 4                 0                     0
+After five more cycles                 4                 0                     0
 =====================================  ================  ====================  =============================
 
 If instead the receiver is reset, the sender sees its ready fall, clears its counters and stops. A flit already on the

@@ -91,9 +91,9 @@ Allocation
 Allocation is input first, so each input offers one flit per cycle and each output grants at most one. A GT head is offered
 only in a slot that its input owns at the head's output, and only while that output has a GT credit. A slot that its
 owner leaves unused is reclaimed in the same cycle by a BE offer, chosen by age among the inputs with deficit left at
-that output, so a waiting flit never leaves a slot unused. The deficits share the reclaimed slots out by the quanta, and
-the age order serves the longest wait first. The Interface document, section Allocation, gives the exact rules that the
-benches check.
+that output. A slot is left idle only when no input offers a BE flit for that output. The deficits share the reclaimed
+slots out by the quanta, and the age order serves the longest wait first. The Interface document, section Allocation,
+gives the exact rules that the benches check.
 
 GT flits never take part in reclaim. A GT flit sent in someone else's slot would spend a GT credit that the owner of a
 later slot needs, and that owner would miss its guarantee.

@@ -294,8 +294,10 @@ An input has one GT FIFO, so a GT flit that misses its slot blocks the GT flits 
 its slot to come round. We avoid this with aligned tables. A connection that holds slot s at one output holds slot s+3
 (modulo 32) at the next tile's output, which is when its flit reaches allocation there, and s+4 across the cluster edge,
 where the top's register adds a cycle. The bridge injects each GT flit for its slot. An input owns a given slot index at
-one output at most. With these rules a GT flit never waits behind another, and a GT hop takes three cycles like an
-uncontended BE hop.
+one output at most. With these rules a GT flit never waits behind another while the connection's earlier flits have
+kept their slots, and a GT hop takes three cycles like an uncontended BE hop. After a disturbance, such as a reset of a
+partner on the path, the flits that queued meanwhile delay the later ones until the connection leaves one of its slots
+unused.
 
 ======================================  ==================================  =======================
 Hop                                     Cycles from input to output pins    Slot at the next output

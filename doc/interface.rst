@@ -308,8 +308,9 @@ SEQ and ``ahb_hready`` high. IDLE and BUSY transfers get a zero-wait OKAY.
 
 An access ends with the two-cycle ERROR response when ``ahb_hsize`` is not word, when the address is unaligned or has bit 15
 set, and when the core domain is not ready. Otherwise the slave holds ``ahb_hreadyout`` low while the access crosses to the
-core domain and back, and ends with OKAY, with the read data on ``ahb_hrdata`` in the last cycle. ``ahb_hrdata`` then holds that data until the next read
-completes, and a write or an access that ends with ERROR leaves it unchanged. An access takes eight or nine
+core domain and back, and ends with OKAY, with the read data on ``ahb_hrdata`` in the last cycle. ``ahb_hrdata`` then
+holds that data until the next read completes, or until a fabric reset cuts off a read, which may load that read's data.
+A write or an access that ends with ERROR leaves it unchanged. An access takes eight or nine
 ``fclk`` cycles, the address phase included, depending on the phase of the two clocks.
 
 Resets

@@ -307,7 +307,8 @@ SEQ and ``ahb_hready`` high. IDLE and BUSY transfers get a zero-wait OKAY.
 ==========================  ==============================================
 
 An access ends with the two-cycle ERROR response when ``ahb_hsize`` is not word, when the address is unaligned or has bit 15
-set, and when the core domain is not ready. Otherwise the slave holds ``ahb_hreadyout`` low while the access crosses to the
+set, and when the core domain is not ready. For a bad size or address the two ERROR cycles follow the address phase at
+once, also during the hold after a fabric reset. Otherwise the slave holds ``ahb_hreadyout`` low while the access crosses to the
 core domain and back, and ends with OKAY, with the read data on ``ahb_hrdata`` in the last cycle. ``ahb_hrdata`` then
 holds that data until the next read completes, or until a fabric reset cuts off a read, which may load that read's data.
 A write or an access that ends with ERROR leaves it unchanged. An access takes eight or nine
@@ -327,8 +328,8 @@ Reset               Effect
                     All tile registers return to their reset values.
 ``fabric_rst_n``    Resets the AHB slave and the fabric side of the crossing. The core finishes an access that is in
                     progress with the held address and data. For 64 ``fclk`` cycles after the release the slave
-                    accepts an access but holds ``ahb_hreadyout`` low, so that an acknowledge of an access from before
-                    the reset has ended before the next one starts.
+                    accepts a word access to a valid address but holds ``ahb_hreadyout`` low, so that an acknowledge
+                    of an access from before the reset has ended before the next one starts.
 ==================  ==================================================================================================
 
 Both resets may be asserted asynchronously. The core reset is released through a synchronizer in the ``clk`` domain. The
@@ -372,6 +373,7 @@ AHB access against a fabric reset                          The access ends with 
                                                            so a write that had crossed is performed. It makes one tile
                                                            access if its request reached the core, else none.
 AHB access in the first cycle after either reset           Accepted. After a fabric reset it waits out the 64-cycle
-                                                           hold. After a core reset it ends with ERROR until the core
+                                                           hold, unless its size or address ends it with ERROR at
+                                                           once. After a core reset it ends with ERROR until the core
                                                            is ready, which takes a few cycles of each clock.
 =========================================================  ==============================================================

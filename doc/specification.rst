@@ -201,7 +201,8 @@ Reset                   What it does                                What the oth
 ``fabric_rst_n`` alone  Resets the AHB slave and the fabric side    The core finishes an access in progress
                         of the crossing. For 64 ``fclk`` cycles     with the held address and data and then
                         after the release the slave holds every     sees no request. Tiles keep forwarding
-                        new access in wait states.                  flits, and the link readies stay high.
+                        new word access to a valid address in wait  flits, and the link readies stay high.
+                        states.
 ======================  ==========================================  ===========================================
 
 Core reset during a configuration access
@@ -231,9 +232,10 @@ Fabric reset during a configuration access
 A fabric reset drops the request, and the core still completes the access it has started. A short fabric reset can end
 before the core has raised the acknowledge of that old access. The fabric side would then see the acknowledge low once,
 start a new access, and take the old acknowledge as the end of the new one. A write would be lost and a read would return
-the old data. To avoid this, the slave accepts an access after its release but holds ``ahb_hreadyout`` low until 64
-``fclk`` cycles have passed, and only then waits for the acknowledge to be low before it raises the request. The hold lasts 192
-``clk`` cycles, which must be longer than the core side takes to finish an access through the configuration bus.
+the old data. To avoid this, the slave accepts a word access to a valid address after its release but holds
+``ahb_hreadyout`` low until 64 ``fclk`` cycles have passed, and only then waits for the acknowledge to be low before it
+raises the request. The hold lasts 192 ``clk`` cycles, which must be longer than the core side takes to finish an
+access through the configuration bus.
 
 With the port registers beside each copy, an access completes five cycles after it is issued (Interface, section
 Configuration port). Because of its synchronizer, the core can still issue an access in the third ``clk`` cycle after

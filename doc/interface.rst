@@ -91,10 +91,12 @@ a faulty partner are not checked.
 
 Receiver. The receiver owes the sender one credit for each free entry that the sender does not already hold a credit for.
 At the end of its own reset, and in every cycle in which the sender's ready is low, the amount owed is the number of free
-entries of that channel, so a receiver with empty buffers owes ``BUFFER_DEPTH`` per channel. No credit leaves in the
-cycle after the sender's ready falls, and the first credit after the sender's ready rises, or after the receiver's own
-reset, leaves no earlier than the second cycle in which both readies are high. A flit that arrives in a tile's first cycle
-after reset has no credit, so it is dropped and flagged like any other. A credit that arrives before the partner could
+entries of that channel, so a receiver with empty buffers owes ``BUFFER_DEPTH`` per channel. The tile sees each
+partner's ready through a register, which reads low in the last cycle of the tile's own reset (``rst_n`` high and
+``P_out_ready`` still low). No credit leaves in the cycle after the sender's ready falls. After the sender's ready
+rises, the first owed credit leaves in the third cycle in which both readies are high, and after the receiver's own
+reset in the second. A flit that arrives in a tile's first cycle after reset has no credit, so it is dropped and flagged
+like any other. A credit that arrives before the partner could
 have seen this end's ready is a partner fault and is not checked. While the sender's ready is high, the receiver returns owed credits, at most one per channel per cycle. Popping an entry (a grant) adds one to the
 amount owed, and the returned credit normally leaves in the cycle after the grant. A flit that arrives while the sender's
 ready is low is ignored. A flit that arrives while the sender's ready is high and the sender holds no credit of its channel

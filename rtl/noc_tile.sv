@@ -147,8 +147,8 @@ module noc_tile
     end
   end
 
-  // Partner ready and its registered copy. The copy resets low, so it also reads low in the tile's own first cycle
-  // after reset. Internal state follows the copy, and the raw ready is only a last AND in front of a register: the
+  // Partner ready and its registered copy. The copy resets low, so it also reads low in the last cycle of the tile's
+  // own reset. Internal state follows the copy, and the raw ready is only a last AND in front of a register: the
   // output valid, credit, token and credit-available registers of its link, and the arrival of an inbound flit.
   //
   // Take a partner whose ready is low in cycles f to g-1, with g = f+1 for a one-cycle reset. The raw ready stops

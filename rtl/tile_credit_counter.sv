@@ -18,7 +18,7 @@ module tile_credit_counter
 
   // A credit that arrives is usable from the next cycle. While the registered receiver ready is low the counter is
   // reloaded with the credit of the cycle, so a spend on a stale credit is forgotten, and a credit that arrives in the
-  // tile's own first cycle after reset is ignored because the receiver has already written it off.
+  // last cycle of the tile's own reset is ignored because the receiver has already written it off.
   assign fresh_credit = credit_in & tile_ready;
 
   assign count_link = count_step(count_q, credit_in, spend);

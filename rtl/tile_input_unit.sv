@@ -105,7 +105,7 @@ module tile_input_unit
   assign route = {row_equal, row_higher | route_request[WEST]};
 
   // Acceptance and drops. A flit is ignored while either end's ready is low, which covers the sender's first cycle in
-  // reset and the tile's own first cycle after reset. Apart from the valid, ready, channel and connection bits, only
+  // reset and the last cycle of the tile's own reset. Apart from the valid, ready, channel and connection bits, only
   // registers decide.
   assign arrive = in_valid & sender_ready & tile_ready;
   assign channel_offer[GT] = in_valid & ~in_flit[CHANNEL_BIT];

@@ -93,8 +93,11 @@ to 5k, bit 4 valid, bits 3:0 the connection). The bridge keeps a token count per
 A flit sent without a token is dropped, sets the token error bit of the tile and has its credit returned. It therefore
 costs no buffer space, but it is lost and shows a fault in the bridge.
 
-A connection that owns GT slots must receive tokens at least as fast as it uses its slots. We recommend leaving such
-connections unpaced (rate 256). A paced GT connection that runs out of tokens misses its slots, which BE then reclaims.
+A connection that owns GT slots must receive tokens at least as fast as it uses its slots. We recommend rate 256 with a
+depth of at least 5 for such connections, because a bucket hands out at most depth tokens in any five cycles
+(Interface, section Token protocol). At the reset depth of 4, a connection that owns five slots in a row at its first
+output misses the fifth in every frame, and its later GT flits then wait about a frame behind it. A GT connection that
+runs out of tokens misses its slots, which BE then reclaims.
 
 GT injection
 ~~~~~~~~~~~~

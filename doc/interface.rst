@@ -127,20 +127,29 @@ bridge may send a west flit of connection n only against a token of n that it ho
 both channels, and the flit also needs a credit of its channel.
 
 Each bucket holds a level in units of 1/256 flit. In every cycle it gains its rate, up to a cap of (depth minus the tokens
-the bridge holds) whole tokens, and loses 256 for each token handed out. A rate of 256 or more fills one token per cycle
-(unpaced), and a rate of 0 stops the connection. So the tokens in a bucket plus the tokens held by the bridge never exceed
-the bucket depth. While ``west_in_ready`` is low, the tile counts no tokens as held and hands out none. The bridge drops
-all the tokens it holds while its own ready is low and while ``west_out_ready`` is low, since the tile's buckets restart
-empty after its reset.
+held) whole tokens, and loses 256 for each token handed out. A rate of 256 or more gains a whole token per cycle, and a
+rate of 0 stops the connection. A token counts as held from its hand-out until the flit that spends it reaches the
+tile, and the bucket gains nothing toward it meanwhile. So the tokens in a bucket plus the tokens held never exceed the
+bucket depth, and at the cluster's ports a bucket hands out at most depth tokens in any five cycles. A token handed out
+in cycle t is on ``endpoint_in_token`` in t+2 and can be spent by a flit in t+3, and the token that replaces it can be
+handed out in t+5 at the earliest. At rate 256 the tokens therefore allow a flit in every cycle only at a depth of 5 or
+more, and a bucket whose depth does not cover its tokens in flight delivers less than its rate. The bridge drops all the
+tokens it holds while its own ready is low and while ``west_out_ready`` is low, since the tile's buckets restart empty
+after its reset.
 
-Buckets reset empty, and the token round robin starts at connection 0. The cap and the hand-out test use the held count
-at the start of the cycle, and a fraction above the cap is lost. A token is handed out when the level holds a whole token,
-the held count is below the depth and ``west_in_ready`` is high. A token handed out in the cycle in which the bridge's
-ready falls is lost, like the tokens that the bridge drops.
+Buckets reset empty, and the token round robin starts at connection 0. The buckets gain once in the last cycle of reset,
+in which ``rst_n`` is high and ``west_out_ready`` still low. A token is handed out when the level at the start of the cycle,
+before that cycle's gain, holds a whole token, the held count at the start of the cycle is below the depth, and the
+registered ``west_in_ready`` (section Link protocol) is high. The cap also uses the held count at the start of the
+cycle, and a fraction above the cap is lost. In the cycle in which ``west_in_ready`` falls, the tile may still hand out
+a token. That token never appears on ``west_in_token`` and is lost, but the round robin moves past it. The held count is
+cleared at the end of the next cycle, and the first token after the ready rises is handed out in the cycle after the
+rise.
 
-A west flit whose connection holds no token is dropped and sets the token error bit. If the flit had a credit, its credit
-is owed back to the bridge as if the flit had been granted, so the channel does not lose buffer space. A west flit that
-has a token but no credit still spends the token, and a flit with neither sets both error bits.
+A west flit whose connection holds no token is dropped and sets the token error bit at the end of the cycle after it
+arrived, like the credit error bits. If the flit had a credit, that credit is owed back to the bridge as if the flit had
+been granted in the cycle after it arrived, so the channel does not lose buffer space. A west flit that has a token but
+no credit still spends the token, and a flit with neither sets both error bits.
 
 Frame and slot counter
 ----------------------

@@ -82,7 +82,7 @@ Deficit counters        4 outputs x 4 inputs                        Loaded with 
 BE arrival times        one per BE entry                            Age of a head in cycles, exact up to 63.
 Credit counters         4 outputs x 2 channels, 0 to BUFFER_DEPTH   Credits held for the partner's buffers.
 Owed credits            4 inputs x 2 channels                       Credits owed to each partner.
-Token buckets           16 connections at the west input            Rate, depth, level and tokens held by the bridge.
+Token buckets           16 connections at the west input            Rate, depth, level and tokens still out.
 ======================  ==========================================  =================================================
 
 Allocation
@@ -155,10 +155,10 @@ Token pacing
 The west input carries 16 connections and paces each one with a token bucket. We hand the tokens to the endpoint bridge,
 as we do credits, so a paced connection waits in the bridge and never at the head of the west FIFO, where it would block
 every connection behind it. Each bucket fills at its rate in units of 1/256 flit per cycle, up to its depth less the
-tokens that the bridge holds. The tile hands out at most one token per cycle on ``west_in_token``, round robin over the
-connections that have a whole token. The bridge spends a token of the flit's connection, as well as a credit of its
-channel, on each west flit. Because a bucket fills only up to its depth less the tokens out at the bridge, the two
-together never exceed the depth.
+tokens still out, which are those handed out whose flits have not yet reached the tile. The tile hands out at most one
+token per cycle on ``west_in_token``, round robin over the connections that have a whole token. The bridge spends a
+token of the flit's connection, as well as a credit of its channel, on each west flit. The tokens in a bucket and the
+tokens out therefore never exceed the depth.
 
 When a west flit arrives for a connection that has no token, the tile drops it and flags the token error, but it still
 owes the flit's credit back to the bridge, as it would for a grant. Without this return, each such drop would cost the

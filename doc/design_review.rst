@@ -52,14 +52,19 @@ level and check.
      - A core reset during an AHB access clears the acknowledge. The fabric side never learns of the reset and the bus
        hangs.
      - serious
-     - ``core_ready`` line with a synchronizer cleared by the raw core reset. The slave answers ERROR while it is low.
-     - ``cluster:core_reset_ahb``, ``cluster:first_access``
+     - ``core_ready`` line with a synchronizer cleared by the raw core reset. The slave answers ERROR while it is low,
+       also during the hold after a fabric reset once it has seen the core ready since that reset.
+     - ``cluster:core_reset_ahb``, ``cluster:first_access``, ``cluster:held_core_reset``
    * - R6
      - A fabric reset during an access changes the held address and data while the core samples them, which writes a
        value software never wrote.
      - serious
      - Holding registers without reset, loaded only when a new request starts and held until the acknowledge falls.
-     - ``cluster:fabric_reset``
+       The raw fabric reset no longer reaches the load. The request rises one ``fclk`` cycle after the load, and only
+       while the fabric reset synchronizer, which an assertion clears at once, reads released, so a load that an
+       asynchronous assertion may have torn is never issued.
+     - ``cluster:fabric_reset``; ``noc_cluster`` crossings, with the fault ``fabric_reset_into_request``, which puts
+       the raw reset back into the load
    * - R7
      - Depth 3 was allowed but cannot forward four flits per cycle. East and west links leave the cluster (loop 7),
        so such an output carries at most 2 x 3/7.

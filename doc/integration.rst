@@ -16,11 +16,11 @@ state is reset synchronously behind the reset synchronizers.
 ``core_rst_n`` and ``fabric_rst_n`` are active low, asserted asynchronously and released in any order. The core reset
 passes a synchronizer in the ``clk`` domain, so its release needs no timing, and a pulse of any length resets the core
 for at least three cycles. The AHB slave takes ``fabric_rst_n`` directly, as AHB-Lite slaves take their bus reset, so
-the fabric reset must be released synchronously to ``fclk`` and must span at least one rising edge of ``fclk``. Clusters
-and bridges need not be released in the same cycle, nor in any particular order, because the link ready lines and the
-owed-credit rule of the Interface document (section Link protocol) make every link start cleanly. After a core reset
-the tile registers hold their reset values, so software must write the slot tables, quanta and bucket settings again
-before GT traffic resumes.
+the fabric reset must be released synchronously to ``fclk``, within the AHB-Lite budget (section Ports), and must span
+at least one rising edge of ``fclk``. Clusters and bridges need not be released in the same cycle, nor in any particular
+order, because the link ready lines and the owed-credit rule of the Interface document (section Link protocol) make
+every link start cleanly. After a core reset the tile registers hold their reset values, so software must write the slot
+tables, quanta and bucket settings again before GT traffic resumes.
 
 ``cluster_row`` and ``cluster_column`` must be stable before ``core_rst_n`` is released. ``cluster_row`` names the row of
 copy 0, so the clusters of a column take rows 0, 8, 16, 24, 32 and 40. ``test_mode`` and ``scan_en`` are held low in
@@ -228,7 +228,9 @@ Clock        Port                                  ``func``      ``shift``
 Both clocks take 25 ps of setup and 8 ps of hold uncertainty in both modes. They are asynchronous to each other. The
 paths between them are bounded to one core period without clock latency and have no hold check, so the chip must time
 ``clk`` and ``fclk`` as asynchronous clocks. Resets and ``frame_start`` follow sections Clocks and resets and Frame
-alignment above. The constraints bound ``core_rst_n`` and ``fabric_rst_n`` to 833 ps from the port.
+alignment above. The constraints bound ``core_rst_n`` to 833 ps from the port, without clock latency and with no hold
+check. ``fabric_rst_n`` is timed on ``fclk`` like the AHB-Lite ports, with setup and hold, because its release is
+synchronous. Its assertion may still be asynchronous.
 
 Ports
 ~~~~~
@@ -249,7 +251,8 @@ AHB-Lite (``ahb_*``)                   ``fclk``    1.1 ns                  west,
 ``scan_out[7:0]``                      ``clk``     300 ps                  west, beside copy 7              M4
 ``scan_en``                            ``clk``     300 ps                  west, below mid-height           M4
 ``scan_in[8]``, ``scan_out[8]``        ``fclk``    300 ps                  west, below mid-height           M4
-``core_rst_n``, ``fabric_rst_n``       none        833 ps bound            west, above mid-height           M4
+``fabric_rst_n``                       ``fclk``    1.1 ns in               west, above mid-height           M4
+``core_rst_n``                         none        833 ps bound            west, above mid-height           M4
 ``cluster_row``, ``cluster_column``,   none        static                  west, below mid-height           M4
 ``test_mode``
 =====================================  ==========  ======================  ===============================  =====

@@ -174,11 +174,12 @@ the first read. A tile takes at most one access every four cycles.
 The tile reads them only with ``cfg_valid`` high. A core reset that cuts an access off on the configuration bus leaves
 them unchanged, since the port registers do not load in reset.
 
-In the cluster, each copy's four lines come from port registers of its own. The AHB slave raises the request of an
-access at the end of its first data-phase cycle, unless the hold after a fabric reset or the fall of the previous
-acknowledge keeps it waiting. The core side sees the request through a two-flop synchronizer and issues the access in
-the third ``clk`` cycle that starts after that ``fclk`` edge, or in the fourth when the synchronizer resolves late. It
-issues one access at a time, and an access issued in cycle c moves through the top as follows.
+In the cluster, each copy's four lines come from port registers of its own. The AHB slave loads an access into the
+crossing's held registers at the end of its first data-phase cycle and raises the request at the end of the second,
+unless the hold after a fabric reset or the fall of the previous acknowledge keeps it waiting. The core side sees the
+request through a two-flop synchronizer and issues the access in the third ``clk`` cycle that starts after that ``fclk``
+edge, or in the fourth when the synchronizer resolves late. It issues one access at a time, and an access issued in
+cycle c moves through the top as follows.
 
 =====  =========================================================================================================
 Cycle  Stage
@@ -335,8 +336,9 @@ Reset               Effect
                     The core side takes requests again once it has seen the request low for 32 ``clk``
                     cycles after the release, which outlasts the slave's view of the reset. The
                     cluster's link ready, valid, credit and token outputs are low while it is asserted and until the
-                    synchronized release reaches the tiles. The AHB slave answers ERROR to a pending or new access.
-                    All tile registers return to their reset values.
+                    synchronized release reaches the tiles. The AHB slave answers ERROR to a pending or new access,
+                    also to one that waits out the hold after a fabric reset once the slave has seen the core ready
+                    since that reset. All tile registers return to their reset values.
 ``fabric_rst_n``    Resets the AHB slave and the fabric side of the crossing. The core finishes an access that is in
                     progress with the held address and data. For 64 ``fclk`` cycles after the release the slave
                     accepts a word access to a valid address but holds ``ahb_hreadyout`` low, so that an acknowledge
@@ -344,13 +346,14 @@ Reset               Effect
 ==================  ==================================================================================================
 
 Both resets may be asserted asynchronously. The core reset is released through a synchronizer in the ``clk`` domain. The
-AHB slave follows the AHB-Lite convention for its reset and takes ``fabric_rst_n`` directly, so the fabric reset must
-be released synchronously to ``fclk`` and must hold for at least one rising edge of ``fclk``. Then a transfer in the first
-cycle after the release is seen by the slave. The fabric side of the crossing uses a synchronized copy. The synchronized core reset
-reaches every tile through the same number of registers, so all slot counters start together. The cluster's link outputs
-are low from the third ``clk`` edge after ``core_rst_n`` falls, and the readies rise at the sixth rising ``clk`` edge
-after its release. ``test_mode`` bypasses both synchronizers, so with it high the readies rise at the fourth rising
-``clk`` edge after the release.
+AHB slave follows the AHB-Lite convention for its reset and takes ``fabric_rst_n`` directly, so the fabric reset must be
+released synchronously to ``fclk`` and must hold for at least one rising edge of ``fclk``. Then a transfer in the first
+cycle after the release is seen by the slave. The fabric side of the crossing uses a synchronized copy, and it raises a
+request only while the synchronizer reads released, so a fabric reset asserted at any time never issues an access with a
+torn address or data. The synchronized core reset reaches every tile through the same number of registers, so all slot
+counters start together. The cluster's link outputs are low from the third ``clk`` edge after ``core_rst_n`` falls, and
+the readies rise at the sixth rising ``clk`` edge after its release. ``test_mode`` bypasses both synchronizers, so with
+it high the readies rise at the fourth rising ``clk`` edge after the release.
 
 Where requests meet
 -------------------

@@ -214,6 +214,11 @@ the middle of an access clears the acknowledge, and without help the fabric side
 is set once the core has seen the request low. While the slave sees it low, it ends a pending or new access with ERROR
 and drops the request.
 
+This also holds during the hold after a fabric reset, once the slave has seen ``core_ready`` high since that reset. A
+write that waits out the hold and meets a short core reset therefore ends with ERROR and is never performed. Until the
+slave has seen the core ready, the core may still be leaving a reset of its own, as at power-on, and the access waits
+out the hold.
+
 The ``fclk`` synchronizer of ``core_ready`` is cleared asynchronously by the raw ``core_rst_n``, so a reset pulse of any
 length is seen, even one shorter than an ``fclk`` cycle. That clear arrives at any time relative to ``fclk``, and a
 synchronizer output that changes asynchronously must not drive several slave registers, or they could take different
@@ -225,6 +230,11 @@ After its own reset, each side of the crossing ignores the other side's handshak
 The address and write data registers on the fabric side have no reset. They load only when a new request starts and
 hold until the acknowledge has fallen, so a fabric reset cannot change them while the core samples them. The read data
 register in ``clk`` works the same way.
+
+A fabric reset may be asserted at any time, and the master enters its own reset at the same instant, so the ``fclk``
+edge that loads the held registers can leave some bits old and others new. The request therefore rises one cycle after
+the load, and only while the fabric reset synchronizer, which the assertion clears at once, still reads released. A
+load that an assertion may have torn is never issued.
 
 Fabric reset during a configuration access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,15 +6,22 @@
 # for a release the hand-off views) alongside the cluster's sign-off run. A failed build, or a tile that fails its
 # sign-off, stops here before the cluster's sign-off; after that every step runs, and the script fails at the end
 # unless both runs end in SIGNOFF PASS and every check passes. The timing models of each corner are written side by
-# side, each in its own session.
+# side, each in its own session. RECORD names the levels whose sign-off run also renews their rows of
+# runs/signoff.csv, after a change that moves their figures.
 set -u
 mode=${1:-signoff}
 out=build/signoff
 mkdir -p "$out"
 failed=""
 
+record() {
+    case " ${RECORD:-} " in
+        *" $1 "*) echo --record ;;
+    esac
+}
+
 make -j4 tile-final tile-gds tile-views || { echo "make $mode: FAIL: tile build"; exit 1; }
-signoff run signoff/noc_tile.toml --out "$out/noc_tile" > "$out/noc_tile.log" 2>&1 &
+signoff run signoff/noc_tile.toml $(record noc_tile) --out "$out/noc_tile" > "$out/noc_tile.log" 2>&1 &
 tile=$!
 make cluster-final cluster-gds || failed="$failed cluster-build"
 wait "$tile"
@@ -25,7 +32,7 @@ if [ -n "$failed" ]; then
     exit 1
 fi
 
-signoff run signoff/noc_cluster.toml --out "$out/noc_cluster" > "$out/noc_cluster.log" 2>&1 &
+signoff run signoff/noc_cluster.toml $(record noc_cluster) --out "$out/noc_cluster" > "$out/noc_cluster.log" 2>&1 &
 cluster=$!
 if [ "$mode" = release ]; then
     make -j3 handoff-views > "$out/handoff-views.log" 2>&1 &

@@ -26,6 +26,7 @@ help:
 	@echo "make tile-route        tile clock tree, global and detailed routing (tile-final adds the ECO and extraction)"
 	@echo "make tile-handoff      tile database, GDS, abstract, timing models, netlist, SPEF and SDC in build/handoff"
 	@echo "make cluster-place     cluster flow through detailed placement"
+	@echo "make cluster-linked    synthesized cluster with scan flops as its final database, for the crossings check"
 	@echo "make cluster-check     placed cluster checks: copies, channels, floorplan"
 	@echo "make cluster-images    pictures of the placed cluster"
 	@echo "make signoff-tile      full sign-off of the tile (make signoff-cluster for the top, after it)"

@@ -115,6 +115,23 @@ $(CLUSTER_BUILD)/5_3_eco.odb: $(CLUSTER_BUILD)/5_3_eco.odb.inputs
 cluster-eco: $(CLUSTER_BUILD)/5_3_eco.odb
 $(eval $(call cluster_backend_stage,cluster-final,final/6_final.odb,cluster_final.tcl,5_3_eco.odb))
 
+# Linked netlist
+# The crossings check needs no layout, so a copy of the project with a planted fault takes the synthesized netlist,
+# with the flow's scan flops, as its final database. Without scan flops the shift mode's case analysis leaves every
+# data input live, and the resets show crossings that no layout has. The scan step opens the tap stage's database,
+# so the linked netlist takes that name in a folder of its own. This overwrites the final database.
+CLUSTER_LINKED := $(CLUSTER_BUILD)/linked
+CLUSTER_LINK_RUN := ADDITIONAL_LIBS=$(CLUSTER_VIEWS)/noc_tile_slow.lib
+
+.PHONY: cluster-linked
+cluster-linked: $(CLUSTER_BUILD)/synth/1_synth.v
+	mkdir -p $(CLUSTER_LINKED) $(CLUSTER_BUILD)/final
+	$(call openroad_run,$(CLUSTER_LINKED),$(CLUSTER_ORFS),cluster_link.tcl,$(CLUSTER_LINKED)/2_3_tap.odb,\
+	    $(CLUSTER_LINK_RUN) LOG_DIR=$(CLUSTER_LINKED)/logs)
+	$(call openroad_run,$(CLUSTER_LINKED),$(CLUSTER_ORFS),scan.tcl,$(CLUSTER_LINKED)/2_4_scan.odb,\
+	    $(CLUSTER_LINK_RUN) LOG_DIR=$(CLUSTER_LINKED)/logs STAGE_BUILD=$(CLUSTER_LINKED))
+	cp $(CLUSTER_LINKED)/2_4_scan.odb $(CLUSTER_BUILD)/final/6_final.odb
+
 # Reserved M6 bands of a routed database, by default the final one: only the clock spine's nets may have M6 in them
 CLUSTER_BAND_CHECK_ODB ?= $(CLUSTER_BUILD)/final/6_final.odb
 

@@ -29,9 +29,9 @@ reason = "scan chains and lockup latches are stitched after placement: the RTL t
 [[crossing]]
 scheme = "other"
 from = ["fabric_rst_n"]
-to = ["u_ahb_slave.*", "u_crossing_fabric.request*"]
+to = ["u_ahb_slave.*"]
 modes = ["func"]
-reason = "the AHB-Lite bus reset, which the fabric releases synchronously to fclk and holds for at least one fclk edge (Interface, Resets): the slave and the request register of the crossing's fabric side take it as a synchronous reset, as AHB-Lite slaves do, so that a transfer in the first cycle after the release is seen; an assertion between edges lands while the master is in reset too; tested by the cluster bench's fabric reset cases"
+reason = "the AHB-Lite bus reset, which the slave takes as a synchronous reset so that it sees a transfer in the first cycle after the release (Interface, Resets). The fabric releases it synchronously to fclk, and the constraints time it as an fclk input with the AHB budget. An assertion between edges can leave the slave's registers apart for one cycle, which is harmless because the master is in reset too and the slave reaches the core domain only through the crossing. The crossing raises its request one cycle after the held registers load, and only while the fabric reset synchronizer, which the assertion clears at once, still reads released, so it issues no request loaded at a disturbed edge. Tested by the cluster bench's fabric reset cases"
 
 [[crossing]]
 scheme = "reset"
@@ -64,6 +64,11 @@ scheme = "static"
 from = ["u_tile_*.cfg_rdata"]
 reason = "only the tile's constant read bits (13, 15 and 21 to 31, tied inside the tile and listed as constant outputs at its level) have no clock in its timing model; the others are timed from clk"
 
+[[fault]]
+patch = "tests/faults/raw_reset_into_crossing.patch"
+build = "make cluster-linked"
+fails = "crossings:reset/core_rst_n"
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -74,6 +79,12 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "*clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.1]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

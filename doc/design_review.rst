@@ -63,7 +63,7 @@ level and check.
        The raw fabric reset no longer reaches the load. The request rises one ``fclk`` cycle after the load, and only
        while the fabric reset synchronizer, which an assertion clears at once, reads released, so a load that an
        asynchronous assertion may have torn is never issued.
-     - ``cluster:fabric_reset``; ``noc_cluster`` crossings, with the fault ``fabric_reset_into_request``, which puts
+     - ``cluster:fabric_reset``; ``noc_cluster`` crossings, with the fault ``raw_reset_into_crossing``, which puts
        the raw reset back into the load
    * - R7
      - Depth 3 was allowed but cannot forward four flits per cycle. East and west links leave the cluster (loop 7),

@@ -116,15 +116,17 @@ cluster-eco: $(CLUSTER_BUILD)/5_3_eco.odb
 $(eval $(call cluster_backend_stage,cluster-final,final/6_final.odb,cluster_final.tcl,5_3_eco.odb))
 
 # Linked netlist
-# The crossings check needs no layout, so a copy of the project with a planted fault takes the synthesized netlist,
-# with the flow's scan flops, as its final database. Without scan flops the shift mode's case analysis leaves every
-# data input live, and the resets show crossings that no layout has. The scan step opens the tap stage's database,
-# so the linked netlist takes that name in a folder of its own. This overwrites the final database.
+# The crossings and structure checks need no layout, so a copy of the project with a planted fault takes the
+# synthesized netlist with the flow's scan flops as its final database. Without the scan flops the shift mode's case
+# analysis leaves the flops' data inputs live. The scan step opens the tap stage's database, so the linked netlist
+# takes that name in a folder of its own. It replaces the final database only with REPLACE_FINAL=1, since in a real
+# build that is the routed one.
 CLUSTER_LINKED := $(CLUSTER_BUILD)/linked
 CLUSTER_LINK_RUN := ADDITIONAL_LIBS=$(CLUSTER_VIEWS)/noc_tile_slow.lib
 
 .PHONY: cluster-linked
 cluster-linked: $(CLUSTER_BUILD)/synth/1_synth.v
+	@test "$(REPLACE_FINAL)" = 1 || { echo "make cluster-linked: this replaces the final database; give REPLACE_FINAL=1"; exit 1; }
 	mkdir -p $(CLUSTER_LINKED) $(CLUSTER_BUILD)/final
 	$(call openroad_run,$(CLUSTER_LINKED),$(CLUSTER_ORFS),cluster_link.tcl,$(CLUSTER_LINKED)/2_3_tap.odb,\
 	    $(CLUSTER_LINK_RUN) LOG_DIR=$(CLUSTER_LINKED)/logs)

@@ -66,7 +66,7 @@ reason = "only the tile's constant read bits (13, 15 and 21 to 31, tied inside t
 
 [[fault]]
 patch = "tests/faults/raw_reset_into_crossing.patch"
-build = "make cluster-linked"
+build = "make cluster-linked REPLACE_FINAL=1"
 fails = "crossings:reset/core_rst_n"
 
 [[timing.port]]

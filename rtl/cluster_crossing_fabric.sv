@@ -29,7 +29,7 @@ module cluster_crossing_fabric (
   logic core_ready_seen;
   logic [6:0] settle_count;
   logic settled;
-  logic core_ready_once;
+  logic core_ready_valid;
   logic request_start;
   logic request_loaded;
 
@@ -71,20 +71,13 @@ module cluster_crossing_fabric (
 
   assign settled = settle_count[6];
 
-  // Once the core has been seen ready after the fabric reset, a core reset ends a pending
-  // access at once, also during the hold. Until then an access waits out the hold, as the
-  // core may still be coming out of a reset of its own.
-  always_ff @(posedge fclk) begin
-    if (!reset_n) begin
-      core_ready_once <= 1'b0;
-    end else if (core_ready_seen) begin
-      core_ready_once <= 1'b1;
-    end
-  end
+  // The retimed core_ready is a true sample from the second cycle after the reset on. From
+  // then a low core_ready ends a pending access at once, also during the hold.
+  assign core_ready_valid = |settle_count[6:1];
 
   // Request
   assign access_done = request & acknowledge_seen;
-  assign access_abort = (settled | core_ready_once) & ~core_ready_seen;
+  assign access_abort = core_ready_valid & ~core_ready_seen;
 
   assign request_start = access_pending & ~request_loaded & ~acknowledge_seen & settled & core_ready_seen;
 

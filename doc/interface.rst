@@ -91,10 +91,12 @@ a faulty partner are not checked.
 
 Receiver. The receiver owes the sender one credit for each free entry that the sender does not already hold a credit for.
 At the end of its own reset, and in every cycle in which the sender's ready is low, the amount owed is the number of free
-entries of that channel, so a receiver with empty buffers owes ``BUFFER_DEPTH`` per channel. No credit leaves in the
-cycle after the sender's ready falls, and the first credit after the sender's ready rises, or after the receiver's own
-reset, leaves no earlier than the second cycle in which both readies are high. A flit that arrives in a tile's first cycle
-after reset has no credit, so it is dropped and flagged like any other. A credit that arrives before the partner could
+entries of that channel, so a receiver with empty buffers owes ``BUFFER_DEPTH`` per channel. The tile sees each
+partner's ready through a register, which reads low in the last cycle of the tile's own reset (``rst_n`` high and
+``P_out_ready`` still low). No credit leaves in the cycle after the sender's ready falls. After the sender's ready
+rises, the first owed credit leaves in the third cycle in which both readies are high, and after the receiver's own
+reset in the second. A flit that arrives in a tile's first cycle after reset has no credit, so it is dropped and flagged
+like any other. A credit that arrives before the partner could
 have seen this end's ready is a partner fault and is not checked. While the sender's ready is high, the receiver returns owed credits, at most one per channel per cycle. Popping an entry (a grant) adds one to the
 amount owed, and the returned credit normally leaves in the cycle after the grant. A flit that arrives while the sender's
 ready is low is ignored. A flit that arrives while the sender's ready is high and the sender holds no credit of its channel
@@ -125,20 +127,29 @@ bridge may send a west flit of connection n only against a token of n that it ho
 both channels, and the flit also needs a credit of its channel.
 
 Each bucket holds a level in units of 1/256 flit. In every cycle it gains its rate, up to a cap of (depth minus the tokens
-the bridge holds) whole tokens, and loses 256 for each token handed out. A rate of 256 or more fills one token per cycle
-(unpaced), and a rate of 0 stops the connection. So the tokens in a bucket plus the tokens held by the bridge never exceed
-the bucket depth. While ``west_in_ready`` is low, the tile counts no tokens as held and hands out none. The bridge drops
-all the tokens it holds while its own ready is low and while ``west_out_ready`` is low, since the tile's buckets restart
-empty after its reset.
+held) whole tokens, and loses 256 for each token handed out. A rate of 256 or more gains a whole token per cycle, and a
+rate of 0 stops the connection. A token counts as held from its hand-out until the flit that spends it reaches the
+tile, and the bucket gains nothing toward it meanwhile. So the tokens in a bucket plus the tokens held never exceed the
+bucket depth, and at the cluster's ports a bucket hands out at most depth tokens in any five cycles. A token handed out
+in cycle t is on ``endpoint_in_token`` in t+2 and can be spent by a flit in t+3, and the token that replaces it can be
+handed out in t+5 at the earliest. At rate 256 the tokens therefore allow a flit in every cycle only at a depth of 5 or
+more, and a bucket whose depth does not cover its tokens in flight delivers less than its rate. The bridge drops all the
+tokens it holds while its own ready is low and while ``west_out_ready`` is low, since the tile's buckets restart empty
+after its reset.
 
-Buckets reset empty, and the token round robin starts at connection 0. The cap and the hand-out test use the held count
-at the start of the cycle, and a fraction above the cap is lost. A token is handed out when the level holds a whole token,
-the held count is below the depth and ``west_in_ready`` is high. A token handed out in the cycle in which the bridge's
-ready falls is lost, like the tokens that the bridge drops.
+Buckets reset empty, and the token round robin starts at connection 0. The buckets gain once in the last cycle of reset,
+in which ``rst_n`` is high and ``west_out_ready`` still low. A token is handed out when the level at the start of the cycle,
+before that cycle's gain, holds a whole token, the held count at the start of the cycle is below the depth, and the
+registered ``west_in_ready`` (section Link protocol) is high. The cap also uses the held count at the start of the
+cycle, and a fraction above the cap is lost. In the cycle in which ``west_in_ready`` falls, the tile may still hand out
+a token. That token never appears on ``west_in_token`` and is lost, but the round robin moves past it. The held count is
+cleared at the end of the next cycle, and the first token after the ready rises is handed out in the cycle after the
+rise.
 
-A west flit whose connection holds no token is dropped and sets the token error bit. If the flit had a credit, its credit
-is owed back to the bridge as if the flit had been granted, so the channel does not lose buffer space. A west flit that
-has a token but no credit still spends the token, and a flit with neither sets both error bits.
+A west flit whose connection holds no token is dropped and sets the token error bit at the end of the cycle after it
+arrived, like the credit error bits. If the flit had a credit, that credit is owed back to the bridge as if the flit had
+been granted in the cycle after it arrived, so the channel does not lose buffer space. A west flit that has a token but
+no credit still spends the token, and a flit with neither sets both error bits.
 
 Frame and slot counter
 ----------------------
@@ -163,11 +174,12 @@ the first read. A tile takes at most one access every four cycles.
 The tile reads them only with ``cfg_valid`` high. A core reset that cuts an access off on the configuration bus leaves
 them unchanged, since the port registers do not load in reset.
 
-In the cluster, each copy's four lines come from port registers of its own. The AHB slave raises the request of an
-access at the end of its first data-phase cycle, unless the hold after a fabric reset or the fall of the previous
-acknowledge keeps it waiting. The core side sees the request through a two-flop synchronizer and issues the access in
-the third ``clk`` cycle that starts after that ``fclk`` edge, or in the fourth when the synchronizer resolves late. It
-issues one access at a time, and an access issued in cycle c moves through the top as follows.
+In the cluster, each copy's four lines come from port registers of its own. The AHB slave loads an access into the
+crossing's held registers at the end of its first data-phase cycle and raises the request at the end of the second,
+unless the hold after a fabric reset or the fall of the previous acknowledge keeps it waiting. The core side sees the
+request through a two-flop synchronizer and issues the access in the third ``clk`` cycle that starts after that ``fclk``
+edge, or in the fourth when the synchronizer resolves late. It issues one access at a time, and an access issued in
+cycle c moves through the top as follows.
 
 =====  =========================================================================================================
 Cycle  Stage
@@ -307,9 +319,11 @@ SEQ and ``ahb_hready`` high. IDLE and BUSY transfers get a zero-wait OKAY.
 ==========================  ==============================================
 
 An access ends with the two-cycle ERROR response when ``ahb_hsize`` is not word, when the address is unaligned or has bit 15
-set, and when the core domain is not ready. Otherwise the slave holds ``ahb_hreadyout`` low while the access crosses to the
-core domain and back, and ends with OKAY, with the read data on ``ahb_hrdata`` in the last cycle. ``ahb_hrdata`` then holds that data until the next read
-completes, and a write or an access that ends with ERROR leaves it unchanged. An access takes eight or nine
+set, and when the core domain is not ready. For a bad size or address the two ERROR cycles follow the address phase at
+once, also during the hold after a fabric reset. Otherwise the slave holds ``ahb_hreadyout`` low while the access crosses to the
+core domain and back, and ends with OKAY, with the read data on ``ahb_hrdata`` in the last cycle. ``ahb_hrdata`` then
+holds that data until the next read completes, or until a fabric reset cuts off a read, which may load that read's data.
+A write or an access that ends with ERROR leaves it unchanged. An access takes eight or nine
 ``fclk`` cycles, the address phase included, depending on the phase of the two clocks.
 
 Resets
@@ -322,22 +336,24 @@ Reset               Effect
                     The core side takes requests again once it has seen the request low for 32 ``clk``
                     cycles after the release, which outlasts the slave's view of the reset. The
                     cluster's link ready, valid, credit and token outputs are low while it is asserted and until the
-                    synchronized release reaches the tiles. The AHB slave answers ERROR to a pending or new access.
-                    All tile registers return to their reset values.
+                    synchronized release reaches the tiles. The AHB slave answers ERROR to a pending or new access,
+                    also to one that waits out the hold after a fabric reset once the slave has seen the core ready
+                    since that reset. All tile registers return to their reset values.
 ``fabric_rst_n``    Resets the AHB slave and the fabric side of the crossing. The core finishes an access that is in
                     progress with the held address and data. For 64 ``fclk`` cycles after the release the slave
-                    accepts an access but holds ``ahb_hreadyout`` low, so that an acknowledge of an access from before
-                    the reset has ended before the next one starts.
+                    accepts a word access to a valid address but holds ``ahb_hreadyout`` low, so that an acknowledge
+                    of an access from before the reset has ended before the next one starts.
 ==================  ==================================================================================================
 
 Both resets may be asserted asynchronously. The core reset is released through a synchronizer in the ``clk`` domain. The
-AHB slave follows the AHB-Lite convention for its reset and takes ``fabric_rst_n`` directly, so the fabric reset must
-be released synchronously to ``fclk`` and must hold for at least one rising edge of ``fclk``. Then a transfer in the first
-cycle after the release is seen by the slave. The fabric side of the crossing uses a synchronized copy. The synchronized core reset
-reaches every tile through the same number of registers, so all slot counters start together. The cluster's link outputs
-are low from the third ``clk`` edge after ``core_rst_n`` falls, and the readies rise at the sixth rising ``clk`` edge
-after its release. ``test_mode`` bypasses both synchronizers, so with it high the readies rise at the fourth rising
-``clk`` edge after the release.
+AHB slave follows the AHB-Lite convention for its reset and takes ``fabric_rst_n`` directly, so the fabric reset must be
+released synchronously to ``fclk`` and must hold for at least one rising edge of ``fclk``. Then a transfer in the first
+cycle after the release is seen by the slave. The fabric side of the crossing uses a synchronized copy, and it raises a
+request only while the synchronizer reads released, so a fabric reset asserted at any time never issues an access with a
+torn address or data. The synchronized core reset reaches every tile through the same number of registers, so all slot
+counters start together. The cluster's link outputs are low from the third ``clk`` edge after ``core_rst_n`` falls, and
+the readies rise at the sixth rising ``clk`` edge after its release. ``test_mode`` bypasses both synchronizers, so with
+it high the readies rise at the fourth rising ``clk`` edge after the release.
 
 Where requests meet
 -------------------
@@ -371,6 +387,7 @@ AHB access against a fabric reset                          The access ends with 
                                                            so a write that had crossed is performed. It makes one tile
                                                            access if its request reached the core, else none.
 AHB access in the first cycle after either reset           Accepted. After a fabric reset it waits out the 64-cycle
-                                                           hold. After a core reset it ends with ERROR until the core
+                                                           hold, unless its size or address ends it with ERROR at
+                                                           once. After a core reset it ends with ERROR until the core
                                                            is ready, which takes a few cycles of each clock.
 =========================================================  ==============================================================

@@ -38,8 +38,8 @@ Every flit is routed on its own, so there is no packet lock. A tile compares the
 and sends the flit north or south until the row matches, then east if the column differs, and west to the endpoint when
 both match. A flit therefore crosses between the columns at most once and turns only from a column link to the cross
 link or to the endpoint. The channel dependencies have no cycle, and the routing cannot deadlock. Flits of one channel on
-one path stay in order because every buffer is a FIFO. The crossbar is a full 4x4, so a U-turn would be legal, but this
-routing never produces one.
+one path stay in order because every buffer is a FIFO. The crossbar is a full 4x4, so a U-turn is legal. The only one
+that this routing produces is a west flit addressed to its own tile, which goes back out to the endpoint.
 
 The tile takes its row and column from strap inputs. The top ties copy k to ``cluster_row`` + k and ``cluster_column``.
 
@@ -82,7 +82,7 @@ Deficit counters        4 outputs x 4 inputs                        Loaded with 
 BE arrival times        one per BE entry                            Age of a head in cycles, exact up to 63.
 Credit counters         4 outputs x 2 channels, 0 to BUFFER_DEPTH   Credits held for the partner's buffers.
 Owed credits            4 inputs x 2 channels                       Credits owed to each partner.
-Token buckets           16 connections at the west input            Rate, depth, level and tokens held by the bridge.
+Token buckets           16 connections at the west input            Rate, depth, level and tokens still out.
 ======================  ==========================================  =================================================
 
 Allocation
@@ -91,9 +91,9 @@ Allocation
 Allocation is input first, so each input offers one flit per cycle and each output grants at most one. A GT head is offered
 only in a slot that its input owns at the head's output, and only while that output has a GT credit. A slot that its
 owner leaves unused is reclaimed in the same cycle by a BE offer, chosen by age among the inputs with deficit left at
-that output, so a waiting flit never leaves a slot unused. The deficits share the reclaimed slots out by the quanta, and
-the age order serves the longest wait first. The Interface document, section Allocation, gives the exact rules that the
-benches check.
+that output. A slot is left idle only when no input offers a BE flit for that output. The deficits share the reclaimed
+slots out by the quanta, and the age order serves the longest wait first. The Interface document, section Allocation,
+gives the exact rules that the benches check.
 
 GT flits never take part in reclaim. A GT flit sent in someone else's slot would spend a GT credit that the owner of a
 later slot needs, and that owner would miss its guarantee.
@@ -138,7 +138,7 @@ Event                                  Sender credits    Receiver occupancy    R
 Sender ready falls                     0 (held)          2                     2
 Receiver forwards both flits           0 (held)          0                     4
 Sender leaves reset, ready rises       0                 0                     4
-After four more cycles                 4                 0                     0
+After five more cycles                 4                 0                     0
 =====================================  ================  ====================  =============================
 
 If instead the receiver is reset, the sender sees its ready fall, clears its counters and stops. A flit already on the
@@ -155,10 +155,10 @@ Token pacing
 The west input carries 16 connections and paces each one with a token bucket. We hand the tokens to the endpoint bridge,
 as we do credits, so a paced connection waits in the bridge and never at the head of the west FIFO, where it would block
 every connection behind it. Each bucket fills at its rate in units of 1/256 flit per cycle, up to its depth less the
-tokens that the bridge holds. The tile hands out at most one token per cycle on ``west_in_token``, round robin over the
-connections that have a whole token. The bridge spends a token of the flit's connection, as well as a credit of its
-channel, on each west flit. Because a bucket fills only up to its depth less the tokens out at the bridge, the two
-together never exceed the depth.
+tokens still out, which are those handed out whose flits have not yet reached the tile. The tile hands out at most one
+token per cycle on ``west_in_token``, round robin over the connections that have a whole token. The bridge spends a
+token of the flit's connection, as well as a credit of its channel, on each west flit. The tokens in a bucket and the
+tokens out therefore never exceed the depth.
 
 When a west flit arrives for a connection that has no token, the tile drops it and flags the token error, but it still
 owes the flit's credit back to the bridge, as it would for a grant. Without this return, each such drop would cost the
@@ -201,7 +201,8 @@ Reset                   What it does                                What the oth
 ``fabric_rst_n`` alone  Resets the AHB slave and the fabric side    The core finishes an access in progress
                         of the crossing. For 64 ``fclk`` cycles     with the held address and data and then
                         after the release the slave holds every     sees no request. Tiles keep forwarding
-                        new access in wait states.                  flits, and the link readies stay high.
+                        new word access to a valid address in wait  flits, and the link readies stay high.
+                        states.
 ======================  ==========================================  ===========================================
 
 Core reset during a configuration access
@@ -212,6 +213,11 @@ the middle of an access clears the acknowledge, and without help the fabric side
 ``core_ready``, tells the slave that the core can take an access. It is a ``clk`` flop that the core reset clears and that
 is set once the core has seen the request low. While the slave sees it low, it ends a pending or new access with ERROR
 and drops the request.
+
+This also holds during the hold after a fabric reset, once the slave has seen ``core_ready`` high since that reset. A
+write that waits out the hold and meets a short core reset therefore ends with ERROR and is never performed. Until the
+slave has seen the core ready, the core may still be leaving a reset of its own, as at power-on, and the access waits
+out the hold.
 
 The ``fclk`` synchronizer of ``core_ready`` is cleared asynchronously by the raw ``core_rst_n``, so a reset pulse of any
 length is seen, even one shorter than an ``fclk`` cycle. That clear arrives at any time relative to ``fclk``, and a
@@ -225,15 +231,21 @@ The address and write data registers on the fabric side have no reset. They load
 hold until the acknowledge has fallen, so a fabric reset cannot change them while the core samples them. The read data
 register in ``clk`` works the same way.
 
+A fabric reset may be asserted at any time, and the master enters its own reset at the same instant, so the ``fclk``
+edge that loads the held registers can leave some bits old and others new. The request therefore rises one cycle after
+the load, and only while the fabric reset synchronizer, which the assertion clears at once, still reads released. A
+load that an assertion may have torn is never issued.
+
 Fabric reset during a configuration access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A fabric reset drops the request, and the core still completes the access it has started. A short fabric reset can end
 before the core has raised the acknowledge of that old access. The fabric side would then see the acknowledge low once,
 start a new access, and take the old acknowledge as the end of the new one. A write would be lost and a read would return
-the old data. To avoid this, the slave accepts an access after its release but holds ``ahb_hreadyout`` low until 64
-``fclk`` cycles have passed, and only then waits for the acknowledge to be low before it raises the request. The hold lasts 192
-``clk`` cycles, which must be longer than the core side takes to finish an access through the configuration bus.
+the old data. To avoid this, the slave accepts a word access to a valid address after its release but holds
+``ahb_hreadyout`` low until 64 ``fclk`` cycles have passed, and only then waits for the acknowledge to be low before it
+raises the request. The hold lasts 192 ``clk`` cycles, which must be longer than the core side takes to finish an
+access through the configuration bus.
 
 With the port registers beside each copy, an access completes five cycles after it is issued (Interface, section
 Configuration port). Because of its synchronizer, the core can still issue an access in the third ``clk`` cycle after
@@ -294,8 +306,10 @@ An input has one GT FIFO, so a GT flit that misses its slot blocks the GT flits 
 its slot to come round. We avoid this with aligned tables. A connection that holds slot s at one output holds slot s+3
 (modulo 32) at the next tile's output, which is when its flit reaches allocation there, and s+4 across the cluster edge,
 where the top's register adds a cycle. The bridge injects each GT flit for its slot. An input owns a given slot index at
-one output at most. With these rules a GT flit never waits behind another, and a GT hop takes three cycles like an
-uncontended BE hop.
+one output at most. With these rules a GT flit never waits behind another while the connection's earlier flits have
+kept their slots, and a GT hop takes three cycles like an uncontended BE hop. After a disturbance, such as a reset of a
+partner on the path, the flits that queued meanwhile delay the later ones until the connection leaves one of its slots
+unused.
 
 ======================================  ==================================  =======================
 Hop                                     Cycles from input to output pins    Slot at the next output

@@ -115,6 +115,25 @@ $(CLUSTER_BUILD)/5_3_eco.odb: $(CLUSTER_BUILD)/5_3_eco.odb.inputs
 cluster-eco: $(CLUSTER_BUILD)/5_3_eco.odb
 $(eval $(call cluster_backend_stage,cluster-final,final/6_final.odb,cluster_final.tcl,5_3_eco.odb))
 
+# Linked netlist
+# The crossings and structure checks need no layout, so a copy of the project with a planted fault takes the
+# synthesized netlist with the flow's scan flops as its final database. Without the scan flops the shift mode's case
+# analysis leaves the flops' data inputs live. The scan step opens the tap stage's database, so the linked netlist
+# takes that name in a folder of its own. It replaces the final database only with REPLACE_FINAL=1, since in a real
+# build that is the routed one.
+CLUSTER_LINKED := $(CLUSTER_BUILD)/linked
+CLUSTER_LINK_RUN := ADDITIONAL_LIBS=$(CLUSTER_VIEWS)/noc_tile_slow.lib
+
+.PHONY: cluster-linked
+cluster-linked: $(CLUSTER_BUILD)/synth/1_synth.v
+	@test "$(REPLACE_FINAL)" = 1 || { echo "make cluster-linked: this replaces the final database; give REPLACE_FINAL=1"; exit 1; }
+	mkdir -p $(CLUSTER_LINKED) $(CLUSTER_BUILD)/final
+	$(call openroad_run,$(CLUSTER_LINKED),$(CLUSTER_ORFS),cluster_link.tcl,$(CLUSTER_LINKED)/2_3_tap.odb,\
+	    $(CLUSTER_LINK_RUN) LOG_DIR=$(CLUSTER_LINKED)/logs)
+	$(call openroad_run,$(CLUSTER_LINKED),$(CLUSTER_ORFS),scan.tcl,$(CLUSTER_LINKED)/2_4_scan.odb,\
+	    $(CLUSTER_LINK_RUN) LOG_DIR=$(CLUSTER_LINKED)/logs STAGE_BUILD=$(CLUSTER_LINKED))
+	cp $(CLUSTER_LINKED)/2_4_scan.odb $(CLUSTER_BUILD)/final/6_final.odb
+
 # Reserved M6 bands of a routed database, by default the final one: only the clock spine's nets may have M6 in them
 CLUSTER_BAND_CHECK_ODB ?= $(CLUSTER_BUILD)/final/6_final.odb
 

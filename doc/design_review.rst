@@ -53,7 +53,7 @@ level and check.
        hangs.
      - serious
      - ``core_ready`` line with a synchronizer cleared by the raw core reset. The slave answers ERROR while it is low,
-       also during the hold after a fabric reset once it has seen the core ready since that reset.
+       also during the hold after a fabric reset.
      - ``cluster:core_reset_ahb``, ``cluster:first_access``, ``cluster:held_core_reset``
    * - R6
      - A fabric reset during an access changes the held address and data while the core samples them, which writes a

@@ -115,7 +115,7 @@ waits for its slot, up to 31 cycles, and blocks the GT flits behind it.
 Configuration
 -------------
 
-The AHB-Lite slave runs on ``fclk`` and serves word accesses only. An access takes eight or nine ``fclk`` cycles, the
+The AHB-Lite slave runs on ``fclk`` and serves word accesses only. An access takes nine to twelve ``fclk`` cycles, the
 address phase included, most of them wait states, and the device's AHB interconnect must accept that. The register
 fields are in the Interface document, sections Tile registers and AHB-Lite slave. The byte offsets within the cluster's
 window are:

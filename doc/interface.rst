@@ -318,13 +318,16 @@ SEQ and ``ahb_hready`` high. IDLE and BUSY transfers get a zero-wait OKAY.
 1:0                         must be 0, else ERROR
 ==========================  ==============================================
 
-An access ends with the two-cycle ERROR response when ``ahb_hsize`` is not word, when the address is unaligned or has bit 15
-set, and when the core domain is not ready. For a bad size or address the two ERROR cycles follow the address phase at
-once, also during the hold after a fabric reset. Otherwise the slave holds ``ahb_hreadyout`` low while the access crosses to the
-core domain and back, and ends with OKAY, with the read data on ``ahb_hrdata`` in the last cycle. ``ahb_hrdata`` then
-holds that data until the next read completes, or until a fabric reset cuts off a read, which may load that read's data.
-A write or an access that ends with ERROR leaves it unchanged. An access takes eight or nine
-``fclk`` cycles, the address phase included, depending on the phase of the two clocks.
+An access ends with the two-cycle ERROR response when ``ahb_hsize`` is not word, when the address is unaligned or has
+bit 15 set, and when the core domain is not ready. For a bad size or address the two ERROR cycles follow the address
+phase at once, also during the hold after a fabric reset. Otherwise the slave holds ``ahb_hreadyout`` low while the
+access crosses to the core domain and back, and ends with OKAY, with the read data on ``ahb_hrdata`` in the last cycle.
+``ahb_hrdata`` then holds that data until the next read completes, or until a fabric reset cuts off a read, which may
+load that read's data. A write or an access that ends with ERROR leaves it unchanged. An access that ends with OKAY
+takes nine or ten ``fclk`` cycles, the address phase included, depending on the phase of the two clocks, and one more
+when its address phase is the last cycle of the previous access, because it waits for the previous acknowledge to fall.
+At the rated clocks, whose periods are exactly three to one, the two cases take nine and ten cycles. Each of the two synchronizers that
+resolves a cycle late adds one more.
 
 Resets
 ------
@@ -337,8 +340,8 @@ Reset               Effect
                     cycles after the release, which outlasts the slave's view of the reset. The
                     cluster's link ready, valid, credit and token outputs are low while it is asserted and until the
                     synchronized release reaches the tiles. The AHB slave answers ERROR to a pending or new access,
-                    also to one that waits out the hold after a fabric reset once the slave has seen the core ready
-                    since that reset. All tile registers return to their reset values.
+                    also to one that waits out the hold after a fabric reset, until the core is ready again. All tile
+                    registers return to their reset values.
 ``fabric_rst_n``    Resets the AHB slave and the fabric side of the crossing. The core finishes an access that is in
                     progress with the held address and data. For 64 ``fclk`` cycles after the release the slave
                     accepts a word access to a valid address but holds ``ahb_hreadyout`` low, so that an acknowledge
@@ -388,6 +391,7 @@ AHB access against a fabric reset                          The access ends with 
                                                            access if its request reached the core, else none.
 AHB access in the first cycle after either reset           Accepted. After a fabric reset it waits out the 64-cycle
                                                            hold, unless its size or address ends it with ERROR at
-                                                           once. After a core reset it ends with ERROR until the core
-                                                           is ready, which takes a few cycles of each clock.
+                                                           once. After a core reset, or after both as at power-on, it
+                                                           ends with ERROR until the core is ready, which takes a few
+                                                           cycles of each clock.
 =========================================================  ==============================================================

@@ -214,10 +214,10 @@ the middle of an access clears the acknowledge, and without help the fabric side
 is set once the core has seen the request low. While the slave sees it low, it ends a pending or new access with ERROR
 and drops the request.
 
-This also holds during the hold after a fabric reset, once the slave has seen ``core_ready`` high since that reset. A
-write that waits out the hold and meets a short core reset therefore ends with ERROR and is never performed. Until the
-slave has seen the core ready, the core may still be leaving a reset of its own, as at power-on, and the access waits
-out the hold.
+This also holds during the hold after a fabric reset. The slave's view of ``core_ready`` is valid from the second
+``fclk`` cycle after its own reset, and from then a low ``core_ready`` ends the access that waits out the hold. A write
+that meets a short core reset during the hold therefore ends with ERROR and is never performed. At power-on an access
+likewise ends with ERROR until the core is ready.
 
 The ``fclk`` synchronizer of ``core_ready`` is cleared asynchronously by the raw ``core_rst_n``, so a reset pulse of any
 length is seen, even one shorter than an ``fclk`` cycle. That clear arrives at any time relative to ``fclk``, and a

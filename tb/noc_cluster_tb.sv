@@ -40,6 +40,11 @@ module noc_cluster_tb;
   // that end its cycles
   localparam int HELD_ERROR_EDGES = 5;
 
+  // Before that the slave's view of core_ready is not yet valid. A low core_ready then ends the access by the eighth
+  // fclk edge after the fabric reset release: three through the reset synchronizer and its register, two that refill
+  // the retimed flops, and three for the ERROR response.
+  localparam int VALID_ERROR_EDGES = 8;
+
   // Data-phase cycles of the ERROR response to an access sampled at the first, second and third fclk edge after a
   // core reset pulse that falls between two edges. Later the answer depends on the phase of the two clocks.
   localparam int PULSE_ERROR_CYCLES [3] = '{4, 3, 3};
@@ -981,7 +986,7 @@ module noc_cluster_tb;
   endtask
 
   // Both resets low at the start, then the partners come out of reset around the cluster's own release
-  task automatic power_on(input int cluster_row_value, input int cluster_column_value);
+  task automatic release_resets(input int cluster_row_value, input int cluster_column_value);
     row = cluster_row_value;
     column = cluster_column_value;
     other_column = cluster_column_value ^ 1;
@@ -1003,6 +1008,15 @@ module noc_cluster_tb;
           partner_up[link] = 1'b1;
     end
     wait_all_ready(100);
+  endtask
+
+  // An access ends with ERROR until the slave sees the core ready, so power-on ends with a read that ends with OKAY
+  task automatic power_on(input int cluster_row_value, input int cluster_column_value);
+    ahb_result_t result;
+    ahb_result_t first;
+    int          attempts;
+    release_resets(cluster_row_value, cluster_column_value);
+    until_okay(command(1'b0, tile_address(0, IDENTITY_WORD), '0), 1'b0, result, attempts, first);
   endtask
 
   function automatic ahb_command_t command(input logic write, input logic [31:0] address, input logic [31:0] wdata);
@@ -1786,7 +1800,33 @@ module noc_cluster_tb;
     int unsigned released;
     int attempts;
     ahb_result_t first;
-    power_on(0, 3);
+
+    // both resets: a write in the first cycle after the core's release ends with ERROR and is not performed, and the
+    // first OKAY comes after the hold
+    fork
+      release_resets(0, 3);
+      begin
+        @(posedge fabric_rst_n);
+        released = fclk_cycle;
+        @(posedge core_rst_n);
+        access = command(1'b1, tile_address(2, quantum_word(0, 1)), 32'h1C);
+        access.expect_resp = RESP_ERROR;
+        u_ahb.drive_now(access);
+        u_ahb.wait_idle();
+        result = u_ahb.result_log[$];
+        $display("first access after both resets ended with ERROR %0d fclk cycles after the fabric release",
+                 result.end_cycle - released);
+      end
+    join
+    until_okay(command(1'b0, tile_address(2, quantum_word(0, 1)), '0), 1'b0, result, attempts, first);
+    $display("core ready after %0d accesses, first OKAY %0d fclk cycles after the fabric release", attempts,
+             result.end_cycle - released);
+    if (result.rdata != 32'd0)
+      fail($sformatf("tile 2 quantum reads 0x%08h after a write that ended with ERROR at power-on", result.rdata));
+    if (result.end_cycle - released < 64)
+      fail($sformatf("an access after both resets ended with OKAY %0d fclk cycles after the release, within the hold",
+                     result.end_cycle - released));
+
     write_register(2, quantum_word(0, 1), 32'h2A);
     for (int slot = 0; slot < SLOTS; slot++)
       write_register(6, slot_word(PORT_EAST, slot), 32'(4 + slot % 4));
@@ -1861,7 +1901,7 @@ module noc_cluster_tb;
 
   // An access in the first fclk cycle after a fabric reset waits out the hold, and a short core reset meets it there
   task automatic run_held_core_reset();
-    localparam int TRIALS = 8;
+    localparam int TRIALS = 12;
     int           copy [TRIALS];
     int           word [TRIALS];
     int           delay [TRIALS];
@@ -1873,13 +1913,14 @@ module noc_cluster_tb;
     int unsigned  fall_cycle;
     int           attempts;
     int           latest_error;
+    int           error_edge;
     string        kind;
     string        outcome;
     ahb_command_t access;
     ahb_result_t  result;
     ahb_result_t  first;
     power_on(8, 2);
-    copy = '{6, 3, 1, 6, 0, 5, 7, 2};
+    copy = '{6, 3, 1, 6, 0, 5, 7, 2, 4, 1, 3, 0};
 
     // Every function call in an assignment pattern but the first gives 0 in Verilator 5.046 (its SIDEEFFECT
     // warning), so the words are set one by one
@@ -1891,11 +1932,16 @@ module noc_cluster_tb;
     word[5] = BUCKET_WORD + 11;
     word[6] = quantum_word(0, 3);
     word[7] = slot_word(PORT_EAST, 30);
+    word[8] = quantum_word(1, 2);
+    word[9] = slot_word(PORT_NORTH, 9);
+    word[10] = BUCKET_WORD + 14;
+    word[11] = slot_word(PORT_WEST, 25);
 
-    delay = '{40, 52, 80, 64, 47, 71, 58, 76};
-    width = '{1, 2, 4, 3, 2, 1, 3, 4};
-    first_value = '{32'h15, 32'h6, 32'h0003_0040, 32'h2A, 32'h5, 32'h0002_0077, 32'h3F, 32'h7};
-    held_value = '{32'h7, 32'h0, 32'h0001_00C0, 32'h0, 32'h4, 32'h0, 32'h21, 32'h0};
+    delay = '{0, 1, 2, 3, 5, 7, 9, 12, 15, 40, 64, 80};
+    width = '{1, 2, 3, 4, 4, 3, 2, 1, 2, 3, 4, 1};
+    first_value = '{32'h15, 32'h6, 32'h0003_0040, 32'h2A, 32'h5, 32'h0002_0077, 32'h3F, 32'h7, 32'h11, 32'h4,
+                    32'h0001_0030, 32'h6};
+    held_value = '{32'h7, 32'h0, 32'h0001_00C0, 32'h0, 32'h4, 32'h0, 32'h21, 32'h0, 32'h2C, 32'h0, 32'h0, 32'h0};
     latest_error = 0;
 
     for (int trial = 0; trial < TRIALS; trial++) begin
@@ -1933,9 +1979,12 @@ module noc_cluster_tb;
       if (result.resp != RESP_ERROR)
         fail($sformatf("a %s of copy %0d word 0x%03h held after a fabric reset ended with OKAY %0d fclk cycles after the release, although core_rst_n was low for %0.3f ns from %0d clk cycles after its address phase",
                        kind, copy[trial], word[trial], result.end_cycle - released, period_ns * width[trial], delay[trial]));
-      if (result.end_cycle - fall_cycle + 1 > HELD_ERROR_EDGES)
-        fail($sformatf("a held %s ended with ERROR at the fclk edge %0d after core_rst_n fell, expected by edge %0d", kind,
-                       result.end_cycle - fall_cycle + 1, HELD_ERROR_EDGES));
+      error_edge = int'(fall_cycle - released) + HELD_ERROR_EDGES;
+      if (error_edge < VALID_ERROR_EDGES)
+        error_edge = VALID_ERROR_EDGES;
+      if (result.end_cycle - released + 1 > error_edge)
+        fail($sformatf("a held %s ended with ERROR at the fclk edge %0d after the fabric release, expected by edge %0d",
+                       kind, result.end_cycle - released + 1, error_edge));
       if (int'(result.end_cycle - fall_cycle + 1) > latest_error)
         latest_error = int'(result.end_cycle - fall_cycle + 1);
 

@@ -90,6 +90,10 @@ slot counted from ``frame_start``), the cross-link partners, and the column part
 rated clocks, and the sign-off runs leave them at their defaults. The bench rounds each half period of both clocks to
 1 ps on its own, so ``clk`` runs at exactly 833 ps (417 ps low, 416 ps high).
 
+At power-on both resets are released together, and an access ends with ERROR until the slave sees the core ready, a
+few cycles of each clock later. Every run except ``first_access`` therefore ends its power-on by repeating an identity
+read until it ends with OKAY, so that its own accesses meet a ready core.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
@@ -118,9 +122,11 @@ rated clocks, and the sign-off runs leave them at their defaults. The bench roun
      - ERROR, or OKAY if the acknowledge came first. The bus never hangs, and the next access after the core is ready
        works.
    * - ``first_access``
-     - An AHB access in the first ``fclk`` cycle after each reset ends.
-     - After a fabric reset it completes once the 64-cycle hold has passed. After a core reset it gets ERROR until the
-       core is ready, and OKAY from then on.
+     - An AHB access in the first ``fclk`` cycle after both resets at power-on (a write, in the cycle of the core's
+       release), and after each reset alone.
+     - After both resets the write ends with ERROR and is not performed, and the first OKAY ends after the 64-cycle
+       hold. After a fabric reset alone the access completes once the hold has passed. After a core reset alone it
+       gets ERROR until the core is ready, and OKAY from then on.
    * - ``ahb_errors``
      - Non-word sizes, unaligned addresses, ``ahb_haddr[15]`` set, IDLE and BUSY transfers. Pacing, a west flit
        without a token and a flit without a credit at copy 4. Thirteen W1C writes of a clear ``error`` bit, each
@@ -149,10 +155,13 @@ rated clocks, and the sign-off runs leave them at their defaults. The bench roun
        value. The access after the fabric reset completes after the 64-cycle hold with the data written before it.
    * - ``held_core_reset``
      - A fabric reset across one ``fclk`` edge, an AHB access in the first cycle after its release, and a core reset
-       of 1 to 4 ``clk`` cycles 40 to 80 ``clk`` cycles after the address phase, while the access waits out the hold.
-       Eight trials over several copies and words, writes and reads in turn.
-     - The access is still waiting when the core reset falls and ends with ERROR by the fifth ``fclk`` edge after it.
-       Once the core answers, the word reads its reset value, and a write and a read of it end with OKAY.
+       of 1 to 4 ``clk`` cycles that falls 0 to 80 ``clk`` cycles after the address phase (0, 1, 2, 3, 5, 7, 9, 12,
+       15, 40, 64 and 80), while the access waits out the hold. Twelve trials over several copies and words, writes
+       and reads in turn.
+     - The access is still waiting when the core reset falls and ends with ERROR by the fifth ``fclk`` edge after the
+       fall, or by the eighth after the fabric release where that is later, because the slave's view of
+       ``core_ready`` is valid only from the second cycle after its synchronized reset releases. Once the core
+       answers, the word reads its reset value, and a write and a read of it end with OKAY.
 
 AHB access length
 ~~~~~~~~~~~~~~~~~
@@ -277,27 +286,24 @@ The earlier survivor in which the crossing's ``access_busy`` loses its stage ter
 several times, was drawn again. The identity reads of the ``frame_start`` run now catch it, because the read data comes
 from a repeat and its slot field is several cycles late.
 
-The draw at ``4c27f20``, after the request moved to the second data-phase cycle, left a new survivor in control logic:
-the fabric side's ``core_ready_retimed`` flops without their fabric reset (the reset condition stuck at 1). They then
-keep the core's ready through a fabric reset, and the fabric side takes the core as seen ready two ``fclk`` cycles
-earlier after the release. That shows only for a core reset in the window given under What is not covered, where the
-mutant ends at once, with ERROR, some accesses that the RTL lets wait out the hold and end with OKAY. Over those trials,
-run by hand on the mutated RTL, every outcome it changed was such an OKAY turned into ERROR. A test could catch
-it only by requiring that OKAY, which performs a write after the core reset, so we leave it until the RTL's behaviour
-in that window is settled.
+The draw at ``4c27f20`` left a survivor in control logic that has since gone: the fabric side's ``core_ready_retimed``
+flops without their fabric reset. It changed only accesses that met a core reset in the first cycles after a fabric
+reset, where the RTL of that commit still let a held write wait out the hold. Now that the slave takes its view of
+``core_ready`` as valid only from the second cycle after its synchronized reset releases, the flops' reset value is
+never used, and the draw at ``c947db5`` proved the mutant equivalent.
 
 The latest mutants checks (``signoff run signoff/NAME.toml --only lock,design,bench,mutants``, at the cluster with
-``coverage`` as well, and at ``4c27f20`` without ``lock``) gave these figures:
+``coverage`` as well, and at ``c947db5`` without ``lock``) gave these figures:
 
 =======  ====================  ====================  ================================  ==========
 Level    Mutants caught        Control mutants       Measured at                       Wall time
 =======  ====================  ====================  ================================  ==========
 tile     30 of 30              20 of 20              ``c46b77f``                       90 s
-cluster  29 of 30              19 of 20              ``4c27f20``                       212 s
+cluster  29 of 30              20 of 20              ``c947db5``                       229 s
 =======  ====================  ====================  ================================  ==========
 
-The cluster's misses are the ``error_first_cycle`` and ``core_ready_retimed`` survivors above, and two more control mutants were proved to change no output and
-replaced. At ``f74dea7``, before the request moved to the second data-phase cycle, the cluster caught 29 of 30 and 20
+The cluster's miss is the ``error_first_cycle`` survivor above, and three control mutants were proved to change no
+output and replaced. At ``4c27f20`` the cluster caught 29 of 30 and 19 of 20. At ``f74dea7``, before the request moved to the second data-phase cycle, the cluster caught 29 of 30 and 20
 of 20. At ``10bffce``, before the W1C check, the cluster's figures were 29 of 30 and 19 of 20, the second miss being
 the request dropped after one ``fclk`` cycle. In the tile draw the command set aside one mutant by its own rule, an inverted scan enable of an entry clock
 gate that shows only in scan mode, and drew another in its place.
@@ -309,7 +315,7 @@ cluster bench also runs the tile's modules, so they count at both levels.
 Level    Lines                Branches             Measured at                       Wall time
 =======  ===================  ===================  ================================  ==========
 tile     100% (278 of 278)    100% (119 of 119)    ``c46b77f``                       52 s
-cluster  100% (438 of 438)    100% (177 of 177)    ``4c27f20``                       203 s
+cluster  100% (433 of 433)    100% (174 of 174)    ``c947db5``                       233 s
 =======  ===================  ===================  ================================  ==========
 
 Each wall time is for the whole check on a machine that other jobs were loading, and most of it goes to Verilator's
@@ -389,26 +395,27 @@ error. A missing tool or source, a failed build, a run that ends without both re
 script takes about 100 s, of which 82 s is the build. The C++ is compiled without optimization, because the bench's
 test process becomes one very large function that takes several minutes to compile at ``-O1``.
 
-At ``4c27f20`` every run passed, with these counts over the eight copies:
+At ``c947db5`` every run passed, with these counts over the eight copies. The power-on of each run adds about two
+ERROR transfers, ended before the core is ready.
 
 ===================  ========  ====  ==============================  ==============================
 Run                  Accesses  OKAY  ERROR (taken before the reset)  Aborted by a fabric reset
                                                                      (taken)
 ===================  ========  ====  ==============================  ==============================
-``workload``         520       520   0                               0
-``aligned``          60        60    0                               0
-``core_reset``       16        16    0                               0
-``fabric_reset``     335       333   0                               4 (2)
-``core_reset_ahb``   164       158   132 (6)                         0
-``first_access``     144       144   6                               0
-``ahb_errors``       137       137   12                              0
-``stale_ack``        190       185   0                               7 (5)
-``frame_start``      74        74    12                              0
-``test_mode``        21        21    3                               0
-``held_core_reset``  56        56    26                              0
+``workload``         521       521   2                               0
+``aligned``          61        61    2                               0
+``core_reset``       17        17    2                               0
+``fabric_reset``     336       334   2                               4 (2)
+``core_reset_ahb``   165       159   134 (6)                         0
+``first_access``     145       145   9                               0
+``ahb_errors``       138       138   14                              0
+``stale_ack``        191       186   2                               7 (5)
+``frame_start``      75        75    14                              0
+``test_mode``        22        22    5                               0
+``held_core_reset``  81        81    38                              0
 ===================  ========  ====  ==============================  ==============================
 
-None of the 26 ERROR transfers of ``held_core_reset`` reached a copy, so the eight held accesses made no tile access
+None of the 38 ERROR transfers of ``held_core_reset`` reached a copy, so the twelve held accesses made no tile access
 between their address phase and their ERROR.
 
 We ran the script on edited copies of the RTL, each with one line changed. It failed on every one, and the monitor
@@ -474,12 +481,6 @@ What is not covered
   them at the pins on the RTL.
 - Metastability is not simulated. The benches run two-state, and the synchronizers are held to their schemes
   structurally by the crossings check.
-- A core reset that falls within the first four ``fclk`` cycles after a fabric reset release, while an access from the
-  first cycle after the release waits out the hold, is not tested. In this window the fabric side has not yet seen
-  ``core_ready`` after the release, so the access keeps waiting. We ran the ``held_core_reset`` trials at
-  ``3822938`` with one-cycle core resets falling 0 to 31 ``clk`` cycles after the address phase. Up to 12 cycles, some
-  of them ended with OKAY after the hold, and a held write was then performed after the core reset. From 13 cycles on,
-  every trial ended with ERROR.
 - The benches run at the package's ``BUFFER_DEPTH``. The tile bench and the reference model carry their expected
   figures for depths 4 and 5, and the tile bench was run at both. The cluster bench was run at depth 5 only.
 - The scan chains are checked by shift simulation. No test patterns are generated and no fault coverage is measured.

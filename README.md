@@ -108,7 +108,10 @@ Run names refer to the records in `runs/`: `runs/release_5.rst` (runs `release_5
 
 RTL changes after the freeze at `fa2e808`, each with its reason in the commit message: a port register stage per copy
 on the configuration bus (`f13af46`, `013cc13`), the row match of the tile's route compare taken from the group
-compares (`c46b77f`), and a reset register per copy for the tile's pin apart from the link registers' (`10bffce`).
+compares (`c46b77f`), a reset register per copy for the tile's pin apart from the link registers' (`10bffce`), and
+in the configuration crossing a request that rises one `fclk` cycle after its held registers load and only while the
+fabric reset synchronizer reads released, with an access that ends with ERROR whenever the slave sees the core not
+ready, also during the hold after a fabric reset (`3822938`, `c6f95f7`).
 
 Closed: the tile's power grid (0.189% against 0.3%) and its timing; the configuration path into the copies (the
 cluster's setup missed by 9.4 ps before); tile timing models that are never kinder than the flat tile at SS, TT and
@@ -136,6 +139,13 @@ Open items and known weaknesses, none of them in `signoff/pending`:
 - The guard band is kept by the tile's ECO. The cluster's own figures (+10.08 ps setup, +5.23 ps hold in `release_5`)
   lie above 2 ps through its repair margins and its ECO's 5 ps hold target, which have not changed.
 - The tile's back-end stages repeat the extraction lines that the cluster's share (`flow/scripts/cluster_backend.tcl`).
+- The tile's RTL comments in `noc_tile.sv`, `tile_input_unit.sv` and `tile_credit_counter.sv` say "the tile's own
+  first cycle after reset" for what the Interface (section Link protocol) calls the last cycle of the tile's own reset.
+  They are left as they are, since a change to a tile source would redo the tile's layout.
+- The Interface's statement that the first credit after the receiver's own reset leaves in the second cycle in which
+  both readies are high rests on a simulation of the tile that is not kept as a test. The access lengths over clock
+  ratios other than the rated one (the Interface, section AHB-Lite slave) come from sweeps of the cluster bench's
+  `ahb_errors` run with `+period_ns`, `+fabric_period_ns` and `+fabric_phase_ns`, which no make target repeats.
 - One cluster mutant survives, the AHB slave's `error_first_cycle` stuck at 0, which only a transfer with `ahb_hready`
   high in the first cycle of an ERROR response could show, and AHB-Lite does not allow one (the test plan, section
   Sign-off checks).
@@ -152,11 +162,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Pytho
 | `make model` | the Murphi models of the link protocol and the tile pipeline (outside CI) |
 | `make tile-place` | the tile flow through detailed placement (`make tile-report`, `make tile-check` for its timing and floorplan checks) |
 | `make cluster-place` | the cluster flow through detailed placement (`make cluster-check`, `make cluster-images`) |
+| `make cluster-linked REPLACE_FINAL=1` | the synthesized cluster with scan flops as its final database, which the sign-off's planted fault of the crossing uses; it overwrites a routed final database |
 | `make tile-handoff` | the routed tile: database, GDS, abstract, timing models, netlist, SPEF and SDC in `build/handoff/noc_tile` |
 | `make cluster-gds` | the routed cluster with the tile's GDS merged |
 | `make signoff-tile`, `make signoff-cluster` | the full sign-off run of each level, the tile first |
 | `make own-checks` | flat timing, layout figures, IR drop at every copy, scan shift and four-state on the final files |
-| `make signoff` | both levels to GDS, both sign-off runs and the own checks; fails unless all pass |
+| `make signoff` | both levels to GDS, both sign-off runs and the own checks; fails unless all pass. `RECORD="noc_cluster"` (or `noc_tile`, or both) lets that level's run also renew its rows of `runs/signoff.csv` after a change that moves its figures |
 | `make release` | `make signoff`, then `make handoff`, the band check, both abstract checks and the IR maps on the same build |
 | `make compare-builds OTHER=folder` | every stage database of both levels against another build folder's, by checksum |
 | `make ir-maps`, `make copy-ir-propagated`, `make cell-census`, `make view-accuracy`, `make handoff` | IR maps of every copy, the IR drop with the top's inputs toggling in half the cycles instead of the cluster workload, cells added by stage, tile models against the flat tile, hand-off views |

@@ -13,6 +13,31 @@ The routed cluster of run `release_5` (release 1.1), from its merged GDS: the ei
 strip (AHB slave, clock spine, configuration bus and its port registers) on the left and the cross-link strip on the
 right. The routed tile is in `runs/tile_routed.png`.
 
+## Change after release 1.1: configuration crossing
+
+The main branch changes the configuration crossing of the top, so its cluster is not the signed-off cluster of
+release 1.1 below, and its figures in the tables are release 1.1's. The tile is not changed.
+
+- A core reset ends an access with ERROR whenever the slave sees the core not ready, also while the access waits out
+  the hold after a fabric reset and at power-on. Before, a write held by the hold and met by a short core reset was
+  performed once the core was ready again. The cluster bench's `held_core_reset` run covers core resets from 0 to 80
+  `clk` cycles after the held access, and `first_access` the access at power-on.
+- The crossing's held registers load one `fclk` cycle before the request rises, and the request rises only while the
+  fabric reset synchronizer reads released, so an asynchronous fabric reset cannot issue an access with a torn address
+  or data. The raw `fabric_rst_n` no longer reaches the crossing. An access takes one `fclk` cycle more (the Interface,
+  section AHB-Lite slave).
+- `fabric_rst_n` is timed as an `fclk` input with the AHB budget, setup and hold. The sign-off's crossings entry for it
+  covers the slave alone, and a planted fault (`raw_reset_into_crossing`, the RTL of `0410c1f`) shows that the
+  crossings check catches the old structure.
+- The cluster's global route stage keeps the east clock branches' wires through its incremental routes, and fails if
+  one is lost.
+
+Run `release_7` (`runs/release_7.rst`) rebuilt the tile (SIGNOFF PASS, 28 passed, the figures of `release_5`) and had
+not finished the cluster's detailed route when this was written. The new cluster's layout, its `make signoff` with the
+own checks, the hand-off views and the IR maps are still to run: `make release RECORD=noc_cluster` on a clean checkout.
+The cluster's ECO is a stage of the flow that derives its changes from each build's own routed database, so no script
+or patch of an earlier ECO or metal change is left that the new layout no longer needs.
+
 ## Release 1.1
 
 Release 1.1 is built by run `release_5` (`runs/release_5.rst`): `make release` in a clone with an empty build folder,

@@ -285,10 +285,10 @@ tied inactive, C5, C7, C9 and C11 failed. The figures below come from the passin
      - ``fclk`` stepped against ``clk`` in 48 steps of 17 ps across one ``clk`` period, with a write and two reads at
        each step.
      - none
-     - Held. Data was right at every step. 143 accesses took 8 ``fclk`` cycles and one took 9, address phase
-       included, within the eight or nine of the Interface. A run with 400 steps (``+only=C10 +phase_steps=400``)
-       gave 1,189 of 8 and 11 of 9, the 9 only with the ``fclk`` edge up to 7 ps after a ``clk`` edge. RTL
-       simulation models no metastability, so a synchronizer that takes an extra cycle is not covered.
+     - Held. Data was right at every step. With the request one ``fclk`` cycle after the load (``c947db5``), 141
+       accesses took 9 ``fclk`` cycles and 3 took 10, address phase included, the 10 only with the ``fclk`` edge
+       just after a ``clk`` edge, within the nine or ten of the Interface. The bench's ``clk`` runs at 834 ps there.
+       RTL simulation models no metastability, so a synchronizer that takes an extra cycle is not covered.
      - ``config-review:C10``
    * - C11
      - Each copy's ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, watched in every ``clk`` cycle, must change only in

@@ -1,5 +1,5 @@
 Run ``release_7``: the crossing change, tile rebuilt and cluster under way
-=========================================================================
+==========================================================================
 
 Run ``release_7`` is the build of the configuration crossing change (commits ``3822938`` and ``c6f95f7``) in the main
 checkout, with an empty build folder on a new machine of the same kind (15 cores). It has not reached the cluster's
@@ -57,23 +57,24 @@ the cluster's remaining stages and sign-off need about three more hours.
 Checks run on the new RTL without a layout
 ------------------------------------------
 
-=================================================  ==========================================================
-Check                                              Result
-=================================================  ==========================================================
-Cluster bench, mutants, coverage (``signoff run    bench 15 of 15 items, mutants 29 of 30 and 20 of 20
-... --only design,bench,mutants,coverage``, at     control, 100% of lines (433) and branches (174)
-``c947db5``)
-``make config-review``, ``make copy-port-monitor``  12 of 12 cases, 11 of 11 runs
-Crossings on the synthesized netlist with scan     9 of 9 items (``make cluster-linked REPLACE_FINAL=1``)
-flops, at ``5a1479c``
-Planted fault ``raw_reset_into_crossing`` (the     caught by ``crossings:reset/core_rst_n``: the raw
-RTL of ``0410c1f``), at ``5a1479c``                ``fabric_rst_n`` reaches ``u_crossing_fabric.request``
-                                                   and the 46 held registers
-``held_core_reset`` on the RTL of ``0410c1f``      fails: the held write ended with OKAY 73 ``fclk`` cycles
-                                                   after the release
-``make test`` (``.ci/run``) in a fresh clone of     PASS in 12 min 36 s, with an empty home folder
-``d1186f4``
-=================================================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Result
+   * - Cluster bench, mutants, coverage (``signoff run ... --only design,bench,mutants,coverage``, at ``c947db5``)
+     - bench 15 of 15 items, mutants 29 of 30 and 20 of 20 control, 100% of lines (433) and branches (174)
+   * - ``make config-review`` and ``make copy-port-monitor``, at ``c947db5``
+     - 12 of 12 cases, 11 of 11 runs
+   * - Crossings on the synthesized netlist with scan flops (``make cluster-linked REPLACE_FINAL=1``), at ``5a1479c``
+     - 9 of 9 items
+   * - Planted fault ``raw_reset_into_crossing`` (the RTL of ``0410c1f``), at ``5a1479c``
+     - caught by ``crossings:reset/core_rst_n``: the raw ``fabric_rst_n`` reaches ``u_crossing_fabric.request`` and the 46 held registers
+   * - ``held_core_reset`` on the RTL of ``0410c1f``
+     - fails: the held write ended with OKAY 73 ``fclk`` cycles after the release
+   * - ``make test`` (``.ci/run``) in a fresh clone of ``d1186f4``
+     - PASS in 12 min 36 s, with an empty home folder
 
 Not run: the cluster's detailed route and later stages, its sign-off, the own checks on its final files, the
 hand-off views and the IR maps of the new layout.

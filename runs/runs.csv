@@ -120,3 +120,5 @@ release_5,noc_cluster,eco,10.0,0.0,5.1,,0,2762.3
 release_5_signoff,noc_cluster,signoff,10.1,0.0,5.2,,0,2762.3
 release_5,noc_cluster,abstract_trial,,,,,0,
 release_6,noc_cluster,signoff,10.1,0.0,5.2,,0,2762.3
+release_7,noc_tile,signoff,5.2,0.0,3.0,,0,5955.9
+release_7,noc_cluster,global_route,15.4,0.0,6.2,0,,

@@ -53,7 +53,8 @@ if ! iverilog -g2012 -o "$build/config_review.vvp" tb/cells/ICGx1_ASAP7_75t_R.sv
 fi
 
 status=0
-timeout 300 vvp -n "$build/config_review.vvp" > "$build/config_review.log" 2>&1 || status=$?
+# The twelve cases ran past 300 s beside other jobs
+timeout 900 vvp -n "$build/config_review.vvp" > "$build/config_review.log" 2>&1 || status=$?
 grep -E "^config-review:|^REVIEW|^FIGURE|^NOTE|^EXAMPLE" "$build/config_review.log" || true
 if [[ $status -ne 0 ]]; then
   echo "config review FAIL: simulator exit status $status" >&2

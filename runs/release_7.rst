@@ -47,7 +47,8 @@ Stage                                       Result
 Global route, repaired                      setup +15.4 ps, hold +6.2 ps, 21,313 cells, eight
                                             branches routed by the clock tree stage
 Route stage, timing at global route         setup +17.5 ps, hold +4.6 ps
-Detailed route markers by pass              3,758 after the first pass (about 35 min)
+Detailed route markers by pass              3,758 and 841 after the first two passes (about
+                                            35 and 50 min)
 ==========================================  ================================================
 
 The detailed route, the ECO, the final database, the GDS, the cluster's sign-off and the own checks had not run when

@@ -19,6 +19,7 @@ help:
 	@echo "                       early sign-off of both levels, floorplan and scan targets"
 	@echo "make config-review     design review cases of the configuration path (part of make test)"
 	@echo "make copy-port-monitor configuration port rules at every copy over the cluster bench runs (part of make test)"
+	@echo "make link-reset        credit return of the tile after its own reset and its partners' (part of make test)"
 	@echo "make model             Murphi models of the link protocol and the tile pipeline (outside CI)"
 	@echo "make tile-place        tile flow through detailed placement"
 	@echo "make tile-report       placed tile timing, paths and picture"
@@ -101,4 +102,9 @@ config-review:
 copy-port-monitor:
 	scripts/run_copy_port_monitor.sh build/copy_port_monitor
 
-test: function-tile function-cluster config-review copy-port-monitor tile-ci early-cluster
+# Credit return of the tile around its own and its partners' resets, in Verilator
+.PHONY: link-reset
+link-reset:
+	scripts/run_link_reset.sh build/link_reset
+
+test: function-tile function-cluster config-review copy-port-monitor link-reset tile-ci early-cluster

@@ -470,6 +470,25 @@ The ``core_reset`` and ``fabric_reset`` runs write no register of copies 0 to 3,
 ``core_reset_ahb`` has a core reset arrive while an access sits in the half registers, so only it catches the loads in
 reset.
 
+Link reset credit timing
+------------------------
+
+``make link-reset`` runs ``scripts/run_link_reset.sh build/link_reset``, and ``make test`` includes it. The script
+builds ``tb/checks/noc_tile_link_reset_check.sv`` around the tile in Verilator and checks the credit return of the
+Interface, section Link protocol, at every port and on both channels. The bench plays a power-on reset of six cycles and
+a tile reset of three with the senders' readies high, sender resets of three to six cycles on an idle tile, and a
+sender reset of three cycles that cuts a credit return short, once after a tile reset and once after a sender reset.
+We number the cycles in which both readies are high from 1 at the rise. The first owed credit must leave in cycle 2
+after the tile's own reset and in cycle 3 after the sender's, with ``BUFFER_DEPTH`` credits per channel in all and
+none in the cycle after the sender's ready falls. A flit in the last cycle of the tile's reset must leave its error bit
+clear, and one in the first cycle after it must set the bit. That flit can't tell the partner-ready register from
+the tile's own ready, which is low in the same cycle. The register's reset value shows in the first credit instead: a
+copy of the RTL whose register loads in reset, and so reads high in the last reset cycle, sends it in cycle 1. Each
+rise and each first credit is printed as a ``FIGURE`` line. On the RTL of ``31cc5f0`` all 56 first credits are where
+the Interface puts them, and the script takes about 15 s. The patches named in the script's usage line move the first
+credit by one cycle, later after the tile's own reset, earlier after both kinds of reset, and earlier through the
+register above, and the script fails on each.
+
 What is not covered
 -------------------
 

@@ -19,6 +19,7 @@ help:
 	@echo "                       early sign-off of both levels, floorplan and scan targets"
 	@echo "make config-review     design review cases of the configuration path (part of make test)"
 	@echo "make copy-port-monitor configuration port rules at every copy over the cluster bench runs (part of make test)"
+	@echo "make access-lengths    AHB access lengths over clock ratios and fclk phases against the Interface (outside CI)"
 	@echo "make model             Murphi models of the link protocol and the tile pipeline (outside CI)"
 	@echo "make tile-place        tile flow through detailed placement"
 	@echo "make tile-report       placed tile timing, paths and picture"
@@ -100,5 +101,10 @@ config-review:
 .PHONY: copy-port-monitor
 copy-port-monitor:
 	scripts/run_copy_port_monitor.sh build/copy_port_monitor
+
+# AHB access lengths of the cluster bench over clock ratios and fclk phases
+.PHONY: access-lengths
+access-lengths:
+	scripts/run_access_lengths.sh build/access_lengths
 
 test: function-tile function-cluster config-review copy-port-monitor tile-ci early-cluster

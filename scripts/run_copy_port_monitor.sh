@@ -22,49 +22,8 @@ for tool in verilator make g++ python3 timeout awk; do
 done
 [[ -d $rtl ]] || fail "no RTL folder $rtl"
 
-# Sources, bench, runs and clock period from design.json. A second argument stands in for rtl/, which is how a mutated
-# copy is run.
-python3 - "$rtl" "$build/bench.env" <<'PYTHON' || fail "design.json could not be read"
-import json
-import shlex
-import sys
-from pathlib import Path
-
-rtl = Path(sys.argv[1])
-design = json.loads(Path("design.json").read_text())
-bench = design["bench"]
-
-sources = []
-for pattern in design["files"]:
-    if not pattern.startswith("rtl/"):
-        sys.exit(f"design.json names {pattern} outside rtl/")
-    matches = sorted(rtl.glob(pattern[len("rtl/"):]))
-    if not matches:
-        sys.exit(f"no file in {rtl} for {pattern}")
-    sources += [str(path) for path in matches if str(path) not in sources]
-for pattern in bench["files"]:
-    matches = sorted(Path(".").glob(pattern))
-    if not matches:
-        sys.exit(f"no bench file for {pattern}")
-    sources += [str(path) for path in matches]
-
-tests = [argument.split("=", 1)[1] for argument in bench["plusargs"] if argument.startswith("+test=")]
-if not tests:
-    sys.exit("design.json names no bench run")
-period = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"]
-if len(period) != 1:
-    sys.exit("design.json has no single clk period")
-includes = [f"-I{folder}" for folder in design.get("inc", []) + bench.get("inc", [])]
-
-with open(sys.argv[2], "w") as env:
-    env.write(f"sources=({shlex.join(sources)})\n")
-    env.write(f"includes=({shlex.join(includes)})\n")
-    env.write(f"tests=({shlex.join(tests)})\n")
-    env.write(f"bench_top={shlex.quote(bench['top'])}\n")
-    env.write(f"timescale={shlex.quote(bench['timescale'])}\n")
-    env.write(f"seconds={int(bench['seconds'])}\n")
-    env.write(f"period_ns={period[0]}\n")
-PYTHON
+# Sources, bench, runs and clock period from design.json
+python3 scripts/bench_env.py "$rtl" "$build/bench.env" || fail "design.json could not be read"
 source "$build/bench.env"
 
 # Build. The kit clock gate is a behavioural model, and the bind file attaches the monitor to noc_tile and

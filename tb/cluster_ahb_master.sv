@@ -40,6 +40,7 @@ module cluster_ahb_master
   int           longest_okay [2];
   int           shortest_okay [2];
   int           okay_count [2];
+  int           okay_lengths [2][HANG_CYCLES + 2];
   logic         read_held;
   logic [31:0]  read_data_held;
   int unsigned  read_held_since;
@@ -110,6 +111,7 @@ module cluster_ahb_master
                      data_command.expect_data & data_command.expect_mask));
     if (resp == RESP_OKAY && is_transfer(data_command)) begin
       okay_count[data_follows]++;
+      okay_lengths[data_follows][data_cycles]++;
       if (data_cycles > longest_okay[data_follows])
         longest_okay[data_follows] = data_cycles;
       if (data_cycles < shortest_okay[data_follows])
@@ -255,7 +257,18 @@ module cluster_ahb_master
       longest_okay[follows] = 0;
       shortest_okay[follows] = HANG_CYCLES;
       okay_count[follows] = 0;
+      for (int cycles = 0; cycles < HANG_CYCLES + 2; cycles++)
+        okay_lengths[follows][cycles] = 0;
     end
+  endfunction
+
+  // The same lengths as LENGTH:COUNT pairs, in fclk cycles with the address phase
+  function automatic string access_lengths(input int follows);
+    string pairs = "";
+    for (int cycles = 0; cycles < HANG_CYCLES + 2; cycles++)
+      if (okay_lengths[follows][cycles] != 0)
+        pairs = {pairs, $sformatf(" %0d:%0d", cycles + 1, okay_lengths[follows][cycles])};
+    return pairs;
   endfunction
 
 endmodule

@@ -2111,6 +2111,8 @@ module noc_cluster_tb;
              u_ahb.shortest_access(AFTER_OKAY) + 1, u_ahb.longest_access(AFTER_OKAY) + 1, u_ahb.access_count(AFTER_OKAY));
     $display("FIGURE ahb_access_fclk_cycles %0d", u_ahb.longest_access(AFTER_OKAY) + 1);
     $display("FIGURE ahb_shortest_access_fclk_cycles %0d", u_ahb.shortest_access(AFTER_IDLE) + 1);
+    $display("AHB access lengths after an idle cycle:%s", u_ahb.access_lengths(AFTER_IDLE));
+    $display("AHB access lengths after an OKAY access:%s", u_ahb.access_lengths(AFTER_OKAY));
     for (int follows = AFTER_IDLE; follows <= AFTER_OKAY; follows++) begin
       place = follows == AFTER_OKAY ? "after an OKAY access" : "after an idle cycle";
       if (u_ahb.access_count(follows) == 0 || u_ahb.shortest_access(follows) + 1 < ACCESS_SHORTEST[follows] ||

@@ -194,6 +194,17 @@ edge on a ``clk`` edge (``+fabric_phase_ns=0.823``) both synchronizers take the 
 a real synchronizer may when it resolves late. Those runs gave 10 or 11 cycles after an idle cycle and 12 after an OKAY
 access, and every other phase gave 9 and 10. Before the request was moved to the second data-phase cycle, every length in the table was one cycle shorter.
 
+``make access-lengths`` repeats the sweep in ``build/access_lengths``, outside ``make test`` because it takes about five
+minutes. It builds the cluster bench once and runs ``ahb_errors`` at the pairs of the table, in 1 ps phase steps at 833
+and 2,500 ps and at 833 and 2,499 ps and in 10 ps steps at the others, 2,004 runs four at a time. The run prints how
+many accesses of each kind took each length, and the script prints these counts for each pair. It fails if an access at
+the rated clocks takes other than 9 cycles after an idle cycle or 10 after an OKAY access, if an access at another pair
+takes fewer than 9 (10 after an OKAY access) or more than 12, and if a run times out, prints a line that the script does
+not read, or ends with anything but ``BENCH PASS``. Away from the rated clocks the bench's own length check, which holds
+the rated figures, may end the run instead. At ``e0ba53d`` it passed with the lengths of the table, except that after an
+OKAY access at 2,499 ps only 10 and 12 occurred. Given a copy of the RTL in which the acknowledge synchronizer feeds one
+more ``fclk`` flop, it failed at every pair.
+
 Reference model
 ---------------
 

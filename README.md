@@ -139,12 +139,13 @@ fabric reset synchronizer reads released, with an access that ends with ERROR wh
 ready, also during the hold after a fabric reset (`3822938`, `c6f95f7`).
 
 Closed: the tile's power grid (0.189% against 0.3%) and its timing; the configuration path into the copies (the
-cluster's setup missed by 9.4 ps before); tile timing models that are never kinder than the flat tile at SS, TT and
-FF (`make view-accuracy`); the cluster's hold at FF on the cross-link inputs into the copies, by the ECO stage on the
+cluster's setup missed by 9.4 ps before); tile timing models that are never kinder than the flat tile at SS, TT and FF
+(`make view-accuracy`); the cluster's hold at FF on the cross-link inputs into the copies, by the ECO stage on the
 routed database (`runs/cluster_eco.rst`); the copy port monitor of the configuration rules (`make copy-port-monitor`)
-and the design review of the configuration change (`make config-review`), both in `make test`; the cell census of both
-levels (`make cell-census`, `runs/cell_growth.rst`); IR maps of every copy (`make ir-maps`); the hand-off views of both
-levels and their checks (`make handoff`, PASS).
+and the design review of the configuration change (`make config-review`), both in `make test`; the access lengths over
+clock ratios and `fclk` phases (the Interface, section AHB-Lite slave), which `make access-lengths` repeats in about
+five minutes outside `make test`; the cell census of both levels (`make cell-census`, `runs/cell_growth.rst`); IR maps
+of every copy (`make ir-maps`); the hand-off views of both levels and their checks (`make handoff`, PASS).
 
 Open items and known weaknesses, none of them in `signoff/pending`:
 
@@ -168,9 +169,7 @@ Open items and known weaknesses, none of them in `signoff/pending`:
   first cycle after reset" for what the Interface (section Link protocol) calls the last cycle of the tile's own reset.
   They are left as they are, since a change to a tile source would redo the tile's layout.
 - The Interface's statement that the first credit after the receiver's own reset leaves in the second cycle in which
-  both readies are high rests on a simulation of the tile that is not kept as a test. The access lengths over clock
-  ratios other than the rated one (the Interface, section AHB-Lite slave) come from sweeps of the cluster bench's
-  `ahb_errors` run with `+period_ns`, `+fabric_period_ns` and `+fabric_phase_ns`, which no make target repeats.
+  both readies are high rests on a simulation of the tile that is not kept as a test.
 - One cluster mutant survives, the AHB slave's `error_first_cycle` stuck at 0, which only a transfer with `ahb_hready`
   high in the first cycle of an ERROR response could show, and AHB-Lite does not allow one (the test plan, section
   Sign-off checks).

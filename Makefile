@@ -20,6 +20,7 @@ help:
 	@echo "make config-review     design review cases of the configuration path (part of make test)"
 	@echo "make copy-port-monitor configuration port rules at every copy over the cluster bench runs (part of make test)"
 	@echo "make link-reset        credit return of the tile after its own reset and its partners' (part of make test)"
+	@echo "make access-lengths    AHB access lengths over clock ratios and fclk phases against the Interface (outside CI)"
 	@echo "make model             Murphi models of the link protocol and the tile pipeline (outside CI)"
 	@echo "make tile-place        tile flow through detailed placement"
 	@echo "make tile-report       placed tile timing, paths and picture"
@@ -106,5 +107,10 @@ copy-port-monitor:
 .PHONY: link-reset
 link-reset:
 	scripts/run_link_reset.sh build/link_reset
+
+# AHB access lengths of the cluster bench over clock ratios and fclk phases
+.PHONY: access-lengths
+access-lengths:
+	scripts/run_access_lengths.sh build/access_lengths
 
 test: function-tile function-cluster config-review copy-port-monitor link-reset tile-ci early-cluster

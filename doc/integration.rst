@@ -115,8 +115,11 @@ waits for its slot, up to 31 cycles, and blocks the GT flits behind it.
 Configuration
 -------------
 
-The AHB-Lite slave runs on ``fclk`` and serves word accesses only. An access takes nine to twelve ``fclk`` cycles, the
-address phase included, most of them wait states, and the device's AHB interconnect must accept that. The register
+The AHB-Lite slave runs on ``fclk`` and serves word accesses only. An access takes nine to thirteen ``fclk`` cycles, the
+address phase included, most of them wait states, and the device's AHB interconnect must accept that. The phase of the
+two clocks gives nine or ten, an access that follows another at once takes one more, and each of the two
+synchronizers that resolves late adds one. The cluster bench measured nine to twelve over its sweep of clock ratios
+and phases (``make access-lengths``), since a simulation resolves a synchronizer late only where the edges coincide. The register
 fields are in the Interface document, sections Tile registers and AHB-Lite slave. The byte offsets within the cluster's
 window are:
 

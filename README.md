@@ -139,13 +139,14 @@ fabric reset synchronizer reads released, with an access that ends with ERROR wh
 ready, also during the hold after a fabric reset (`3822938`, `c6f95f7`).
 
 Closed: the tile's power grid (0.189% against 0.3%) and its timing; the configuration path into the copies (the
-cluster's setup missed by 9.4 ps before); tile timing models that are never kinder than the flat tile at SS, TT and
-FF (`make view-accuracy`); the cluster's hold at FF on the cross-link inputs into the copies, by the ECO stage on the
+cluster's setup missed by 9.4 ps before); tile timing models that are never kinder than the flat tile at SS, TT and FF
+(`make view-accuracy`); the cluster's hold at FF on the cross-link inputs into the copies, by the ECO stage on the
 routed database (`runs/cluster_eco.rst`); the copy port monitor of the configuration rules (`make copy-port-monitor`),
 the design review of the configuration change (`make config-review`) and the tile's credit return after its own and
-its partners' resets (`make link-reset`), all three in `make test`; the cell census of both levels (`make cell-census`,
-`runs/cell_growth.rst`); IR maps of every copy (`make ir-maps`); the hand-off views of both levels and their checks
-(`make handoff`, PASS).
+its partners' resets (`make link-reset`), all three in `make test`; the access lengths over clock ratios and `fclk`
+phases (the Interface, section AHB-Lite slave), which `make access-lengths` repeats in about five minutes outside
+`make test`; the cell census of both levels (`make cell-census`, `runs/cell_growth.rst`); IR maps of every copy
+(`make ir-maps`); the hand-off views of both levels and their checks (`make handoff`, PASS).
 
 Open items and known weaknesses, none of them in `signoff/pending`:
 
@@ -168,9 +169,9 @@ Open items and known weaknesses, none of them in `signoff/pending`:
 - The tile's RTL comments in `noc_tile.sv`, `tile_input_unit.sv` and `tile_credit_counter.sv` say "the tile's own
   first cycle after reset" for what the Interface (section Link protocol) calls the last cycle of the tile's own reset.
   They are left as they are, since a change to a tile source would redo the tile's layout.
-- The access lengths over clock ratios other than the rated one (the Interface, section AHB-Lite slave) come from
-  sweeps of the cluster bench's `ahb_errors` run with `+period_ns`, `+fabric_period_ns` and `+fabric_phase_ns`, which
-  no make target repeats.
+- Away from the rated clocks `make access-lengths` allows any access length from nine to twelve cycles, so a change
+  that adds a cycle only at other clock ratios would pass it. A simulation has no metastability, so a synchronizer that
+  resolves late shows only where a clock edge falls exactly on the other clock's edge.
 - One cluster mutant survives, the AHB slave's `error_first_cycle` stuck at 0, which only a transfer with `ahb_hready`
   high in the first cycle of an ERROR response could show, and AHB-Lite does not allow one (the test plan, section
   Sign-off checks).

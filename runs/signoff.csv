@@ -1,34 +1,35 @@
 name,figure,value
-noc_cluster,bench_ahb_access_fclk_cycles,9
-noc_cluster,bench_ahb_shortest_access_fclk_cycles,8
+noc_cluster,bench_ahb_access_fclk_cycles,10
+noc_cluster,bench_ahb_shortest_access_fclk_cycles,9
 noc_cluster,bench_aligned_one_tile_latency_cycles,4
 noc_cluster,bench_aligned_shortfall_flits,0
-noc_cluster,bench_core_pulse_ready_fclk_cycles,31
+noc_cluster,bench_core_pulse_ready_fclk_cycles,27
 noc_cluster,bench_core_release_ready_cycles,6
-noc_cluster,bench_core_reset_ahb_errors,7
+noc_cluster,bench_core_reset_ahb_errors,8
 noc_cluster,bench_core_reset_output_cycles,3
-noc_cluster,bench_core_reset_read_okay,7
+noc_cluster,bench_core_reset_read_okay,2
 noc_cluster,bench_frame_start_pulses,4
 noc_cluster,bench_guarantee_shortfall_flits,0
+noc_cluster,bench_held_core_reset_error_fclk_edges,8
 noc_cluster,bench_paced_tokens_per_kcycle,250
-noc_cluster,bench_partner_drop_lost_flits,2
-noc_cluster,bench_peak_end_ns,13116.3
-noc_cluster,bench_peak_start_ns,10554.3
+noc_cluster,bench_partner_drop_lost_flits,1
+noc_cluster,bench_peak_end_ns,14395.9
+noc_cluster,bench_peak_start_ns,11836.9
 noc_cluster,bench_stream_flits_per_kcycle,714
 noc_cluster,bench_tile_flits_per_kcycle,4000
-noc_cluster,cell_area_um2,2797.93
+noc_cluster,cell_area_um2,2764.41
 noc_cluster,core_area_um2,116997
 noc_cluster,die_area_um2,117022
-noc_cluster,excepted_endpoints,912
+noc_cluster,excepted_endpoints,714
 noc_cluster,exceptions,20
-noc_cluster,hold_slack_ns,0.004521
+noc_cluster,hold_slack_ns,0.005193
 noc_cluster,max_delays_ns,0.833
 noc_cluster,period_ns,0.833
-noc_cluster,power_mw,176.622
-noc_cluster,setup_slack_ns,0.010314
-noc_cluster,synth_cells,9017
-noc_cluster,timed_endpoints,30008
-noc_cluster,wire_length_um,246938
+noc_cluster,power_mw,176.628
+noc_cluster,setup_slack_ns,0.010133
+noc_cluster,synth_cells,9019
+noc_cluster,timed_endpoints,30011
+noc_cluster,wire_length_um,245371
 noc_tile,bench_aligned_be_hop_cycles,3
 noc_tile,bench_aligned_be_quiet_flits,16
 noc_tile,bench_aligned_east_to_north_flits_per_frame,2

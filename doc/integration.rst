@@ -304,15 +304,15 @@ bottom and top in um from the cluster's origin, its track count, the free tracks
 tracks. A track is free when a wire of the layer's width on it keeps the spacing table's distance from every
 obstruction, with the obstruction's width taken on the merged obstruction, as the detailed router takes it: a thin
 rectangle lying along a wide obstruction keeps the wide spacing (72 nm). A band has 30 tracks, and the tile's own
-obstructions end half a pitch from the outer two, so at most 28 of them are free. The list of release 1.1 is in
-section *Free tracks of release 1.1* below.
+obstructions end half a pitch from the outer two, so at most 28 of them are free. The list of release 1.2 is in
+section *Free tracks of release 1.2* below.
 
 Two checks hold the abstract to the routed cluster. ``make abstract-check`` fails when any M6 or M7 shape of the
 routed database (wires, vias, straps, pins and the copies' shapes) lies outside the abstract's obstructions and pins on
 its layer, grown by 32 nm. ``make abstract-trial`` builds a one-instance chip around the abstract in OpenROAD, with a
 net on every free track, M6 from the west edge to the east and M7 from the south edge to the north, and fails unless
-the detailed router ends with 0 violations and every net runs unbroken on its own track. In run ``release_5`` it
-routed 3,925 M6 and 1,327 M7 nets, one on every track of the list, with 0 violations. The trial gives each net its own
+the detailed router ends with 0 violations and every net runs unbroken on its own track. In run ``release_8`` it
+routed 3,925 M6 and 1,336 M7 nets, one on every track of the list, with 0 violations. The trial gives each net its own
 track as its guide instead of a global route. OpenROAD's global router, given the same nets on this abstract, reported
 overflow on both layers and cells inside the bands with no capacity, and on the tile's abstract it counts one track
 fewer at each band edge than the detailed router finds (run record *Abstract trial and shape check*). A chip that
@@ -332,11 +332,11 @@ Every copy in all                  2.4%       16.8          21
 The analysis takes each bump as an ideal source on M9, so the limit counts from the bumps. The drop in the package and
 in the bumps themselves is the chip's.
 
-Free tracks of release 1.1
+Free tracks of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The list below is ``noc_cluster_free_tracks.txt`` as the abstract's session (``flow/scripts/cluster_handoff_lef.tcl``,
-commit ``7f645e9``) wrote it for the final database of run ``release_5``, copied unchanged into
+The list below is ``noc_cluster_free_tracks.txt`` as the abstract's session (``flow/scripts/cluster_handoff_lef.tcl``)
+wrote it for the final database of run ``release_8``, copied unchanged into
 ``doc/cluster_free_tracks.txt``; it is a generated file. Positions are in um from the cluster's origin: each band's
 bottom and top, and the free tracks as runs of adjacent tracks, first to last, one 64 nm pitch apart. The M7 tracks
 run the full height of the cluster.
@@ -366,13 +366,14 @@ chains are in the table Cluster figures below.
 Figures
 ~~~~~~~
 
-The figures below are those of run ``release_5``, the release build of release 1.1 (run record *Run release_5*), with
-the release build of 1.0.1, run ``release_2``, beside them. The flow of release 1.1 repeats its layout exactly (run
-``release_4`` gave the same databases at every stage); the layouts of ``release_2`` and earlier builds differ from
-build to build. The tile's databases of ``release_5`` are those of run ``release_3`` (the same checksums).
+The figures below are those of run ``release_8``, the release build of release 1.2 (run record *Run release_8*), with
+the release build of 1.1, run ``release_5``, beside them. Release 1.2 changes only the top, so the tile's layout and
+figures are those of ``release_5``, which ``release_8`` built again from synthesis (its sign-off matched every recorded
+tile figure). The cluster of ``release_8`` is a new layout of the new configuration crossing.
 
 ==================================  ======================  ==========================  ==========================
-Tile figure                         Limit                   Run ``release_5``           Run ``release_2``
+Tile figure                         Limit                   Runs ``release_5`` and      Run ``release_2``
+                                                            ``release_8``
 ==================================  ======================  ==========================  ==========================
 Sign-off verdict                    SIGNOFF PASS            SIGNOFF PASS                SIGNOFF PASS
 Setup, ``func``, SS                 0, 2 ps guard band      +5.23 ps                    +2.5 ps
@@ -386,8 +387,7 @@ Power at the peak workload                                  19.56 mW            
 ==================================  ======================  ==========================  ==========================
 
 The cluster's figures come from the sign-off runs and own checks of each build, after its hold ECO. The hand-off views
-and their checks (above) were made from ``release_5``'s databases (run record *Hand-off views of the tile and the
-cluster*, section Results on the release 1.1 build).
+and their checks (above) were made from ``release_8``'s databases.
 
 .. list-table:: Cluster figures
    :header-rows: 1
@@ -395,46 +395,46 @@ cluster*, section Results on the release 1.1 build).
 
    * - Figure
      - Limit
+     - Run ``release_8``
      - Run ``release_5``
-     - Run ``release_2``
    * - Die size
      - at most 117,500 um2
      - 128.094 x 913.566 um, 117,022 um2
      - the same
    * - Top cells
      - about 14,000 planned, at most 28,000
+     - 21,323
      - 21,322
-     - 21,869
    * - Setup and hold at sign-off, both modes, every corner
      - 0, 2 ps guard band
+     - setup +10.13 ps (SS), hold +5.19 ps (FF)
      - setup +10.08 ps (SS), hold +5.23 ps (FF)
-     - setup +10.3 ps (SS), hold +4.5 ps (FF)
    * - IR drop at the worst copy, 1.25 times peak power: total, tile part, top part
      - 21, 2.625 and 18.375 mV
-     - 8.55, 1.75 and 7.03 mV (copy 0, VDD), the top's activity from the cluster workload
-     - 8.92, 1.75 and 7.43 mV (copy 0, VDD), the top's inputs toggling in half the cycles
+     - 8.56, 1.75 and 7.04 mV (copy 0, VDD), the top's activity from the cluster workload
+     - 8.55, 1.75 and 7.03 mV (copy 0, VDD)
    * - Power at the peak workload
      -
+     - 176.63 mW
      - 176.70 mW
-     - 176.62 mW
    * - Scan chain lengths, chains 0 to 8
      -
-     - 9,093 flops in chains 0 to 6, 9,092 in chain 7, 108 in chain 8
-     - the same
+     - 9,093 flops in chains 0 to 6, 9,092 in chain 7, 109 in chain 8
+     - the same, but 108 in chain 8
    * - Free tracks left by the abstract
      -
-     - 3,925 of 4,320 M6 band tracks, 1,327 of 2,001 M7 tracks
-     - none (the abstract blocked every layer)
+     - 3,925 of 4,320 M6 band tracks, 1,336 of 2,001 M7 tracks
+     - 3,925 and 1,327
    * - Sign-off verdict
      - SIGNOFF PASS
      - SIGNOFF PASS, also with ``--release``
-     - SIGNOFF PASS
+     - SIGNOFF PASS, also with ``--release``
 
 Items not signed off
 ~~~~~~~~~~~~~~~~~~~~
 
-Both levels give SIGNOFF PASS in runs ``release_1``, ``release_2`` and ``release_5`` (release 1.1, also with
-``--release``), and the README gives the state of the project's own checks
+Both levels give SIGNOFF PASS in runs ``release_1``, ``release_2``, ``release_5`` (release 1.1, also with
+``--release``) and ``release_8`` (release 1.2, also with ``--release``), and the README gives the state of the project's own checks
 (flat timing across the hierarchy with every copy's netlist, the IR drop at every copy, scan shift through every
 chain and the four-state simulation). The hand-off itself leaves these open:
 
@@ -442,9 +442,9 @@ chain and the four-state simulation). The hand-off itself leaves these open:
 Item                                  State
 ====================================  ==============================================================================
 GDS and DEF                           copies of the final files, not verified again by the hand-off
-Express links over the copies         in run ``release_5`` the band check finds M6 in the 144 bands on the eight
+Express links over the copies         in run ``release_8`` the band check finds M6 in the 144 bands on the eight
                                       clock spine branches only, the cluster's abstract leaves 3,925 of 4,320 band
-                                      tracks and 1,327 of 2,001 M7 tracks free (``noc_cluster_free_tracks.txt``),
+                                      tracks and 1,336 of 2,001 M7 tracks free (``noc_cluster_free_tracks.txt``),
                                       the abstract check finds no M6 or M7 shape outside it, and the chip trial
                                       routes a net on every free track with 0 violations
 Chip trial route                      detailed route only, each net on its own track as guide; OpenROAD's global

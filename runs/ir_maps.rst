@@ -51,57 +51,56 @@ copy has an instance without a voltage, or a feed point lies under no bump of it
 Results
 -------
 
-Run ``release_5``, the release 1.1 build (run record *Run release_5*), on its final databases (tile, and cluster
+Run ``release_8``, the release 1.2 build (run record *Run release_8*), on its final databases (tile, and cluster
 after its hold ECO), the ones that both sign-off runs passed, with the top's activity from the cluster workload.
-``make ir-maps`` ran in that build's checkout at commit ff56498, after ``make release`` had made the same analysis
-in its copy IR check, and drew the maps (765 s)::
+``make ir-maps`` ran as the last step of that build's ``make release``, in the main checkout at ``0a26c46`` with the
+run's records not yet committed (no input of the analysis changed), and drew the maps (819 s)::
 
-    cluster workload on the top's netlist: 3072 cycles, 10554.270 to 13116.318 ns, 4000 flits per 1000 cycles at the
+    cluster workload on the top's netlist: 3072 cycles, 11836.930 to 14395.906 ns, 4000 flits per 1000 cycles at the
     slowest tile
-    top annotation: 3609 of 3609 register outputs from the dump (100.0%)
-    top annotation: 26454 of 26454 nets outside the clock network from the dump (100.0%)
-    COPY IR PASS: 8 copies, limit 21.0 mV at 1.25 times the workload power, ... 765 s
+    COPY IR PASS: 8 copies, limit 21.0 mV at 1.25 times the workload power, ... 819 s
 
 The run record *IR drop with the top's activity from the cluster workload* compares the figures of the cluster
-workload with the earlier estimate of the top on the databases of run ``release_2``.
+workload with the earlier estimate of the top on the databases of run ``release_2``. The tile's database is the one of
+run ``release_5`` (the same sha256).
 
-:Run: ``build/own_checks_ir/copy_ir`` and ``build/own_checks_ir/ir_maps``, commit ff56498
-:Tile database: ``build/noc_tile/final/6_final.odb`` of 2026-12-23 23:49 UTC, sha256 96b7553557ee
-:Tile parasitics: ``build/tile_backend/final/6_final.spef`` of 2026-12-23 23:49 UTC, sha256 1e8250ae6cc9
-:Cluster database: ``build/noc_cluster/final/6_final.odb`` of 2026-12-24 01:33 UTC, sha256 5a7497543a2c
-:Feed points: ``build/noc_cluster/reports/power_sources.toml`` of 2026-12-24 00:06 UTC, sha256 c17322f728c8
+:Run: ``build/own_checks_ir/copy_ir`` and ``build/own_checks_ir/ir_maps``, commit 0a26c46 with local changes
+:Tile database: ``build/noc_tile/final/6_final.odb`` of 2026-12-25 02:58 UTC, sha256 96b7553557ee
+:Tile parasitics: ``build/tile_backend/final/6_final.spef`` of 2026-12-25 02:58 UTC, sha256 055bbf5e32c4
+:Cluster database: ``build/noc_cluster/final/6_final.odb`` of 2026-12-25 05:03 UTC, sha256 0bbadb896609
+:Feed points: ``build/noc_cluster/reports/power_sources.toml`` of 2026-12-25 03:18 UTC, sha256 c17322f728c8
 :Activity: ``workload`` test of the tile testbench on the tile netlist, 1280 cycles from cycle 470, 392.760 to 1459.000 ns of simulated time, 4000 flits per 1000 cycles
-:Top activity: ``workload`` test of the cluster testbench on the cluster netlist with the tile RTL in every copy, its 3072 cycles of full load, 10554.270 to 13116.318 ns, 3609 register outputs and 26454 nets of the top from the dump, 4723 clock pins at their clock's activity
-:Power: 20.38 mW a tile, 18.76 mW for the top, 181.8 mW in all, analysed at 1.25 times (227.3 mW)
+:Top activity: ``workload`` test of the cluster testbench on the cluster netlist with the tile RTL in every copy, its 3072 cycles of full load, 11836.930 to 14395.906 ns, 3610 register outputs and 26444 nets of the top from the dump, 4750 clock pins at their clock's activity
+:Power: 20.38 mW a tile, 18.78 mW for the top, 181.8 mW in all, analysed at 1.25 times (227.3 mW)
 :Worst copy: u_tile_0
 
 ====  ===  ====  =============  ================  ====  ====  ==============  ======
 Copy  Net  Drop  Worst cell in  Worst cell in     Tile  Top   Bump offset     Result
            (mV)  the copy (um)  the cluster (um)  part  part  (um)
 ====  ===  ====  =============  ================  ====  ====  ==============  ======
-0     VDD  8.55  90.9, 49.4     107.0, 853.1      1.75  7.03  16.128, 3.712   ok
-0     VSS  7.94  79.9, 101.0    96.0, 904.7       1.71  6.29  16.128, 3.712   ok
+0     VDD  8.56  90.9, 49.4     107.0, 853.1      1.75  7.04  16.128, 3.712   ok
+0     VSS  7.96  79.9, 101.0    96.0, 904.7       1.71  6.31  16.128, 3.712   ok
 1     VDD  8.38  99.8, 57.5     115.9, 747.6      1.75  7.28  16.128, 40.048  ok
 1     VSS  6.81  74.0, 1.6      90.2, 691.7       1.71  5.45  16.128, 40.048  ok
-2     VDD  7.75  99.9, 65.1     116.0, 641.5      1.75  6.70  16.128, 26.384  ok
+2     VDD  7.74  99.9, 65.1     116.0, 641.5      1.75  6.69  16.128, 26.384  ok
 2     VSS  7.04  100.7, 36.2    116.8, 612.6      1.71  5.68  16.128, 26.384  ok
-3     VDD  8.04  74.2, 1.9      90.4, 464.6       1.75  6.33  16.128, 12.720  ok
+3     VDD  8.05  74.2, 1.9      90.4, 464.6       1.75  6.33  16.128, 12.720  ok
 3     VSS  7.71  100.5, 36.7    116.6, 499.4      1.71  6.36  16.128, 12.720  ok
-4     VDD  7.54  74.2, 1.9      90.4, 350.9       1.75  5.89  16.128, 49.056  ok
-4     VSS  7.77  90.9, 49.7     107.0, 398.7      1.71  6.25  16.128, 49.056  ok
+4     VDD  7.55  74.2, 1.9      90.4, 350.9       1.75  5.89  16.128, 49.056  ok
+4     VSS  7.77  90.9, 49.7     107.0, 398.7      1.71  6.26  16.128, 49.056  ok
 5     VDD  7.86  74.2, 1.9      90.4, 237.3       1.75  6.50  16.128, 35.392  ok
 5     VSS  7.48  99.9, 64.8     116.0, 300.2      1.71  6.26  16.128, 35.392  ok
 6     VDD  8.12  100.4, 37.0    116.6, 158.7      1.75  6.81  16.128, 21.728  ok
-6     VSS  7.02  79.9, 101.0    96.0, 222.7       1.71  5.72  16.128, 21.728  ok
+6     VSS  7.01  79.9, 101.0    96.0, 222.7       1.71  5.72  16.128, 21.728  ok
 7     VDD  8.52  90.9, 49.4     107.0, 57.5       1.75  6.93  16.128, 8.064   ok
-7     VSS  7.42  74.0, 1.6      90.2, 9.7         1.71  6.05  16.128, 8.064   ok
-top   VDD  8.04                 121.2, 248.1                                  ok
-top   VSS  8.61                 120.4, 893.2                                  ok
+7     VSS  7.42  74.0, 1.6      90.2, 9.7         1.71  6.04  16.128, 8.064   ok
+top   VDD  7.85                 121.2, 750.3                                  ok
+top   VSS  9.03                 120.3, 501.7                                  ok
 ====  ===  ====  =============  ================  ====  ====  ==============  ======
 
 .. image:: ir_maps/ir_maps_worst.png
 
-The worst copy is copy 0, at 8.55 mV on VDD, 41% of the limit. Every tile part is 1.75 mV on VDD and 1.71 mV on VSS,
+The worst copy is copy 0, at 8.56 mV on VDD, 41% of the limit. Every tile part is 1.75 mV on VDD and 1.71 mV on VSS,
 within its 2.625 mV share, and every top part is within 18.375 mV (the largest 7.28 mV, copy 1 on VDD).
 
 .. image:: ir_maps/ir_maps_others.png

@@ -122,3 +122,8 @@ release_5,noc_cluster,abstract_trial,,,,,0,
 release_6,noc_cluster,signoff,10.1,0.0,5.2,,0,2762.3
 release_7,noc_tile,signoff,5.2,0.0,3.0,,0,5955.9
 release_7,noc_cluster,global_route,15.4,0.0,6.2,0,,
+release_8,noc_tile,signoff,5.2,0.0,3.0,,0,5955.9
+release_8,noc_cluster,global_route,15.4,0.0,6.2,0,,
+release_8,noc_cluster,eco,9.4,0.0,5.0,,0,2764.4
+release_8,noc_cluster,signoff,10.1,0.0,5.2,,0,2764.4
+release_8,noc_cluster,abstract_trial,,,,,0,

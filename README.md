@@ -9,14 +9,13 @@ deficit, credit-based links with ready lines, and token pacing of 16 connections
 
 ![Routed noc_cluster](runs/cluster_routed.png)
 
-The routed cluster of run `release_5` (release 1.1), from its merged GDS: the eight copies in one column, the west
+The routed cluster of run `release_8` (release 1.2), from its merged GDS: the eight copies in one column, the west
 strip (AHB slave, clock spine, configuration bus and its port registers) on the left and the cross-link strip on the
 right. The routed tile is in `runs/tile_routed.png`.
 
-## Change after release 1.1: configuration crossing
+## Release 1.2
 
-The main branch changes the configuration crossing of the top, so its cluster is not the signed-off cluster of
-release 1.1 below, and its figures in the tables are release 1.1's. The tile is not changed.
+Release 1.2 changes the configuration crossing of the top. The tile is not changed.
 
 - A core reset ends an access with ERROR whenever the slave sees the core not ready, also while the access waits out
   the hold after a fabric reset and at power-on. Before, a write held by the hold and met by a short core reset was
@@ -31,10 +30,25 @@ release 1.1 below, and its figures in the tables are release 1.1's. The tile is 
   crossings check catches the old structure.
 - The cluster's global route stage keeps the east clock branches' wires through its incremental routes, and fails if
   one is lost.
+- New checks: `make link-reset` (the tile's first credit after its own and its partners' resets, in `make test`) and
+  `make access-lengths` (the access lengths over clock ratios and `fclk` phases).
 
-Run `release_7` (`runs/release_7.rst`) rebuilt the tile (SIGNOFF PASS, 28 passed, the figures of `release_5`) and had
-not finished the cluster's detailed route when this was written. The new cluster's layout, its `make signoff` with the
-own checks, the hand-off views and the IR maps are still to run: `make release RECORD=noc_cluster` on a clean checkout.
+Release 1.2 is built by run `release_8` (`runs/release_8.rst`): `make release RECORD=noc_cluster` in the main checkout
+with an empty build folder, from 01:45 to 07:09 UTC, and it ended with `make release: PASS, both levels signed off and
+every check passed`. Its layout stages ran with the inputs of `31cc5f0`; the two merges that landed during the tile's
+build changed tests and documents only.
+
+- SIGNOFF PASS for the tile (28 passed) and the cluster (30 passed, its run with `--record` renewing the cluster's
+  rows of `runs/signoff.csv`), and SIGNOFF PASS with `signoff run signoff/NAME.toml --release` at both levels on the
+  same databases (tile 28, cluster 31 passed, the record check 161 and 33 of 33 items); `signoff/pending` is empty.
+- The tile's sign-off figures are those of release 1.1. The cluster: setup +10.13 ps (`func` SS), hold +5.19 ps (FF),
+  176.63 mW, 21,323 top cells, static IR drop 1.209%.
+- PASS for scan shift (72,852 scan flops), four-state, copy IR (worst copy 8.56 mV), flat timing (setup +7.4 ps SS,
+  hold +3.0 ps FF), layout figures, `make handoff` (read check, model check of 5 modes and corners), the band check
+  and the abstract check, and the chip trial (3,925 M6 and 1,336 M7 nets, one on every free track, 0 violations).
+  The IR maps are in `runs/ir_maps.rst` (worst copy 0, 8.56 mV on VDD).
+- CI: `.ci/run` in a fresh clone of `0a26c46` with an empty home folder passed in 5 min 43 s.
+
 The cluster's ECO is a stage of the flow that derives its changes from each build's own routed database, so no script
 or patch of an earlier ECO or metal change is left that the new layout no longer needs.
 
@@ -97,35 +111,35 @@ tile's clock tree stage on (two cells mirrored differently), and its figures bel
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 27 checks, and PASS with `--release` | `release_5` |
-| Cluster sign-off | SIGNOFF PASS | PASS, 29 checks, and PASS with `--release` | `release_5` |
-| Tile instances (no taps, endcaps, fill) | about 28,000 | 29,621 synthesized, 33,424 routed | `release_5` |
-| Top instances | about 14,000 | 21,322 routed (`release_5`); 16,141 placed and 22,133 routed in `release_1` (`runs/cell_growth.rst`) | `release_5`, `release_1` |
+| Tile sign-off | SIGNOFF PASS | PASS, 28 checks, and PASS with `--release` | `release_8` |
+| Cluster sign-off | SIGNOFF PASS | PASS, 30 checks, and PASS with `--release` (31) | `release_8` |
+| Tile instances (no taps, endcaps, fill) | about 28,000 | 29,621 synthesized, 33,424 routed | `release_5`, `release_8` |
+| Top instances | about 14,000 | 21,323 routed (`release_8`); 16,141 placed and 22,133 routed in `release_1` (`runs/cell_growth.rst`) | `release_8`, `release_1` |
 | Tile utilization | 52% square at floorplan | 45.6% of the core at floorplan, 54% placed, 59.1% routed | `tile_closure_2` (`release_5`: 59.2% routed) |
 | Tile die | at most 10,400 um2 | 101.79 um square, 10,361 um2 | `release_5` |
-| Cluster die | at most 117,500 um2 | 128.094 x 913.566 um, 117,022 um2 | `release_5` |
-| Tile flits per 1000 cycles, peak workload | at least 4000 | 4000 (tile bench), 4000 at the lowest tile (cluster bench) | both sign-off runs of `release_5` |
-| Guarantee shortfall, peak workload | 0 | 0 at both levels | both sign-off runs of `release_5` |
-| Tile setup and hold, both modes, SS, TT and FF | 0, with a guard band of 2 ps | setup +5.23 ps (SS), hold +3.005 ps (FF) | `release_5` |
-| Cluster setup and hold, both modes, SS, TT and FF | 0, with a guard band of 2 ps | setup +10.08 ps (SS); hold +5.23 ps (FF), +28.9 ps (SS) | `release_5` |
+| Cluster die | at most 117,500 um2 | 128.094 x 913.566 um, 117,022 um2 | `release_8` |
+| Tile flits per 1000 cycles, peak workload | at least 4000 | 4000 (tile bench), 4000 at the lowest tile (cluster bench) | both sign-off runs of `release_8` |
+| Guarantee shortfall, peak workload | 0 | 0 at both levels | both sign-off runs of `release_8` |
+| Tile setup and hold, both modes, SS, TT and FF | 0, with a guard band of 2 ps | setup +5.23 ps (SS), hold +3.005 ps (FF) | `release_5`, `release_8` |
+| Cluster setup and hold, both modes, SS, TT and FF | 0, with a guard band of 2 ps | setup +10.13 ps (SS); hold +5.19 ps (FF), +28.9 ps (SS) | `release_8` |
 | Tile clock insertion delay | under 200 ps | 189.5 ps mean at SS, 126.0 ps at FF | `release_5` |
 | Tile port register skew | 5% of the period (41.65 ps) | 23.7 ps | `release_5` |
 | Tile static IR drop at peak power | 0.3% (tile share) | 0.190% (1.327 mV) | `release_5` |
-| Cluster static IR drop at sign-off | | 1.209% (8.462 mV) | `release_5` |
-| Static IR drop at every copy, 1.25 times peak power | 21 mV, tile part 2.625 mV | 8.55 mV worst copy (copy 0, VDD), tile part 1.75 mV, top part at most 7.28 mV, the top's own cells 8.61 mV, top 18.76 mW with its activity from the cluster workload (`make copy-ir` PASS); maps in `runs/ir_maps.rst` | `release_5` |
+| Cluster static IR drop at sign-off | | 1.209% (8.46 mV) | `release_8` |
+| Static IR drop at every copy, 1.25 times peak power | 21 mV, tile part 2.625 mV | 8.56 mV worst copy (copy 0, VDD), tile part 1.75 mV, top part at most 7.28 mV, the top's own cells 9.03 mV, top 18.78 mW with its activity from the cluster workload (`make copy-ir` PASS); maps in `runs/ir_maps.rst` | `release_8` |
 | Tile timing models against the flat tile | never kinder | view-accuracy PASS, 25,240 arcs, `func` at SS, TT and FF and `shift` at SS and FF, at least 0.03 ps less kind (`runs/release_5.rst`) | `release_5` |
-| Cluster timing models against the flat cluster | never kinder | model check PASS, `func` at SS, TT and FF and `shift` at SS and FF, resets and straps included: on every port group at least 0.24 ps less kind than flat (`runs/handoff_views.rst`) | `release_5` |
-| SLVT share of cells | at most 35% | 12.7% tile, 8.5% top, 12.4% in all; copies' clock pins 5.1 ps apart at SS | `release_5` |
-| Routing, DRC and LVS | clean | sign-off routing rules 0 (nets with a non-default rule held to the LEF spacing), 0 DRC violations, LVS traced clean at both levels; the cluster's detailed route and its ECO's route ended at 0 markers with the clock nets' double spacing | `release_5` |
+| Cluster timing models against the flat cluster | never kinder | model check PASS, `func` at SS, TT and FF and `shift` at SS and FF, resets and straps included: on every port group at least 0.44 ps less kind than flat | `release_8` |
+| SLVT share of cells | at most 35% | 12.7% tile, 7.8% top, 12.3% in all; copies' clock pins 5.7 ps apart at SS | `release_8` |
+| Routing, DRC and LVS | clean | sign-off routing rules 0 (nets with a non-default rule held to the LEF spacing), 0 DRC violations, LVS traced clean at both levels; the cluster's detailed route and its ECO's route ended at 0 markers with the clock nets' double spacing | `release_8` |
 | Channels between copies | at most 12 um | 11.874 um, pitch 113.664 um | `release_2` |
-| Flat timing of the cluster with every copy's netlist and SPEF | 0 | PASS: setup +9.1 ps (SS), hold +3.0 ps (FF, `func` and `shift`); in `release_1` -4.9 ps hold at FF before the ECO | `release_5` |
-| Scan shift through every chain | all bits | PASS: cluster 9 chains, 72,851 scan flops, 64 lockup latches, 9,393 shift cycles (`release_5`); tile 8 chains of 1,083 (`release_1`) | `release_5`, `release_1` |
-| Four-state reset of both levels, RTL and netlists | no unknown control output | PASS, 4 of 4 simulations | `release_5` |
-| Mutants caught (85% of 30, 70% of 20 control) | 85%, 70% | tile 100%, 100%; cluster 96.7%, 100% | `release_5` |
-| Line and branch coverage of the benches | 90% | 100% and 100% at both levels | `release_5` |
-| Power at the peak workload | | tile 19.56 mW, cluster 176.70 mW | `release_5` |
+| Flat timing of the cluster with every copy's netlist and SPEF | 0 | PASS: setup +7.4 ps (SS), hold +3.0 ps (FF, `func` and `shift`); in `release_1` -4.9 ps hold at FF before the ECO | `release_8` |
+| Scan shift through every chain | all bits | PASS: cluster 9 chains, 72,852 scan flops, 64 lockup latches, 9,393 shift cycles; tile 8 chains of 1,083 | `release_8` |
+| Four-state reset of both levels, RTL and netlists | no unknown control output | PASS, 4 of 4 simulations | `release_8` |
+| Mutants caught (85% of 30, 70% of 20 control) | 85%, 70% | tile 100%, 100%; cluster 96.7%, 100% | `release_8` |
+| Line and branch coverage of the benches | 90% | 100% and 100% at both levels | `release_8` |
+| Power at the peak workload | | tile 19.56 mW, cluster 176.63 mW | `release_8` |
 
-Run names refer to the records in `runs/`: `runs/release_5.rst` (runs `release_5`, the release build of 1.1, and
+Run names refer to the records in `runs/`: `runs/release_8.rst` (run `release_8`, the release build of 1.2), `runs/release_7.rst` (run `release_7`, its first attempt on the machine before, stopped in the cluster's detailed route), `runs/release_5.rst` (runs `release_5`, the release build of 1.1, and
 `release_4`, its second build), `runs/release_6.rst` (run `release_6`, the same build in one `make release`), `runs/abstract_trial.rst`, `runs/release_2.rst` (run `release_2`, the release build of 1.0.1),
 `runs/release_3.rst` (run `release_3`, the first `make release`), `runs/cluster_eco.rst` (run `release_1`, the cluster's ECO and both sign-off runs), `runs/tile_closure.rst`, `runs/cluster_closure.rst`, `runs/ir_maps.rst`, `runs/ir_top_activity.rst` and `runs/handoff_views.rst`.
 
@@ -159,11 +173,12 @@ Open items and known weaknesses, none of them in `signoff/pending`:
   on GRT-0286, and on the tile's abstract it counts one track fewer at each band edge than the detailed router finds
   (`runs/abstract_trial.rst`). The integration notes advise guides of the chip's own for the express links.
 - The copies' link inputs leave little between setup and hold: in `release_1` the cross-link inputs into the copies'
-  east inputs had about 10 ps between setup (+6.3 ps at SS) and hold after the ECO's buffers; in `release_5` the
-  worst setup is +10.08 ps at SS and the worst hold +5.23 ps at FF. The chip must keep both ends of the 420 ps budget.
+  east inputs had about 10 ps between setup (+6.3 ps at SS) and hold after the ECO's buffers; in `release_8` the
+  worst setup is +10.13 ps at SS and the worst hold +5.19 ps at FF, both on cross-link inputs into east inputs, and
+  flat timing reads +7.4 ps of setup there. The chip must keep both ends of the 420 ps budget.
 - On `release_2`'s inputs the cluster ECO's first session stopped on DRT-1231 and only the second routed to 0 markers;
-  the cause of DRT-1231 is not found (`runs/cluster_eco_markers.rst`). In `release_5` one session routed to 0.
-- The guard band is kept by the tile's ECO. The cluster's own figures (+10.08 ps setup, +5.23 ps hold in `release_5`)
+  the cause of DRT-1231 is not found (`runs/cluster_eco_markers.rst`). In `release_5` and `release_8` one session routed to 0.
+- The guard band is kept by the tile's ECO. The cluster's own figures (+10.13 ps setup, +5.19 ps hold in `release_8`)
   lie above 2 ps through its repair margins and its ECO's 5 ps hold target, which have not changed.
 - The tile's back-end stages repeat the extraction lines that the cluster's share (`flow/scripts/cluster_backend.tcl`).
 - The tile's RTL comments in `noc_tile.sv`, `tile_input_unit.sv` and `tile_credit_counter.sv` say "the tile's own

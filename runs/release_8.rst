@@ -4,7 +4,7 @@ Run ``release_8``: release 1.2, the first layout of the new configuration crossi
 Run ``release_8`` is ``make release RECORD=noc_cluster`` in the main checkout with an empty build folder on a new
 machine of the same kind (15 cores), started at 01:45 UTC at ``31cc5f0``. It is the first layout and sign-off of the
 configuration crossing change (commits ``3822938`` and ``c6f95f7``) and of the global route fix that keeps the east
-clock branches' wires (``c6f95f7``). Run ``release_7`` had built the same commits on the machine before and stopped in
+clock branches' wires (``c6f95f7``). Run ``release_7`` had built the same commits on the previous machine and stopped in
 the cluster's detailed route.
 
 Two merges landed in the checkout while the tile was being built, before any stage of the cluster had run:

@@ -139,7 +139,7 @@ tile's clock tree stage on (two cells mirrored differently), and its figures bel
 | Line and branch coverage of the benches | 90% | 100% and 100% at both levels | `release_8` |
 | Power at the peak workload | | tile 19.56 mW, cluster 176.63 mW | `release_8` |
 
-Run names refer to the records in `runs/`: `runs/release_8.rst` (run `release_8`, the release build of 1.2), `runs/release_7.rst` (run `release_7`, its first attempt on the machine before, stopped in the cluster's detailed route), `runs/release_5.rst` (runs `release_5`, the release build of 1.1, and
+Run names refer to the records in `runs/`: `runs/release_8.rst` (run `release_8`, the release build of 1.2), `runs/release_7.rst` (run `release_7`, its first attempt on the previous machine, stopped in the cluster's detailed route), `runs/release_5.rst` (runs `release_5`, the release build of 1.1, and
 `release_4`, its second build), `runs/release_6.rst` (run `release_6`, the same build in one `make release`), `runs/abstract_trial.rst`, `runs/release_2.rst` (run `release_2`, the release build of 1.0.1),
 `runs/release_3.rst` (run `release_3`, the first `make release`), `runs/cluster_eco.rst` (run `release_1`, the cluster's ECO and both sign-off runs), `runs/tile_closure.rst`, `runs/cluster_closure.rst`, `runs/ir_maps.rst`, `runs/ir_top_activity.rst` and `runs/handoff_views.rst`.
 

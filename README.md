@@ -175,11 +175,14 @@ Open items and known weaknesses, none of them in `signoff/pending`:
 - The copies' link inputs leave little between setup and hold: in `release_1` the cross-link inputs into the copies'
   east inputs had about 10 ps between setup (+6.3 ps at SS) and hold after the ECO's buffers; in `release_8` the
   worst setup is +10.13 ps at SS and the worst hold +5.19 ps at FF, both on cross-link inputs into east inputs, and
-  flat timing reads +7.4 ps of setup there. The chip must keep both ends of the 420 ps budget.
+  flat timing reads +7.4 ps of setup from the same input (1.0 ps below sign-off in `release_5`, 2.7 ps in
+  `release_8`; the two runs' paths were not compared, so the cause is not known). The chip must keep both ends of the 420 ps budget.
 - On `release_2`'s inputs the cluster ECO's first session stopped on DRT-1231 and only the second routed to 0 markers;
   the cause of DRT-1231 is not found (`runs/cluster_eco_markers.rst`). In `release_5` and `release_8` one session routed to 0.
 - The guard band is kept by the tile's ECO. The cluster's own figures (+10.13 ps setup, +5.19 ps hold in `release_8`)
   lie above 2 ps through its repair margins and its ECO's 5 ps hold target, which have not changed.
+- Release 1.2 was built once: no second build was compared with `make compare-builds`, and `make view-accuracy` was
+  not run again (the tile's final database has the checksum of release 1.1's, on which it passed).
 - The tile's back-end stages repeat the extraction lines that the cluster's share (`flow/scripts/cluster_backend.tcl`).
 - The tile's RTL comments in `noc_tile.sv`, `tile_input_unit.sv` and `tile_credit_counter.sv` say "the tile's own
   first cycle after reset" for what the Interface (section Link protocol) calls the last cycle of the tile's own reset.

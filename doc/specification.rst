@@ -308,8 +308,8 @@ its slot to come round. We avoid this with aligned tables. A connection that hol
 where the top's register adds a cycle. The bridge injects each GT flit for its slot. An input owns a given slot index at
 one output at most. With these rules a GT flit never waits behind another while the connection's earlier flits have
 kept their slots, and a GT hop takes three cycles like an uncontended BE hop. After a disturbance, such as a reset of a
-partner on the path, the flits that queued meanwhile delay the later ones until the connection leaves one of its slots
-unused.
+partner on the path, the flits that queued meanwhile delay the later ones until the connection has left one of its slots
+unused for each of them.
 
 ======================================  ==================================  =======================
 Hop                                     Cycles from input to output pins    Slot at the next output

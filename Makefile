@@ -40,6 +40,8 @@ help:
 	@echo "make ir-maps           IR maps of every copy, the worst drawn large, with a table, in build/own_checks_ir/ir_maps"
 	@echo "make own-checks        all five of the above"
 	@echo "make copy-ir-propagated  copy-ir with the top's inputs toggling in half the cycles, the earlier estimate"
+	@echo "make flat-compare      the worst setup and hold path from one input port (PORT=...), flat and as sign-off"
+	@echo "                       times it, split into the parts that make the two slacks differ"
 	@echo "make cell-census       cells added from placement to the routed database, by class and place, at both levels"
 	@echo "make handoff           hand-off views of both levels in build/handoff, with their read and model checks"
 	@echo "make abstract-trial    a chip trial that routes a net on every M6 and M7 track the cluster abstract leaves free"

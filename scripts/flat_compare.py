@@ -27,6 +27,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from flat_timing import MODES, ROOT, SIGNOFF, divider, kit_libraries  # noqa: E402
 
+sys.path.insert(0, str(ROOT / "flow" / "scripts"))
+from handoff_model_check import group_of  # noqa: E402
+
 TCL = ROOT / "flow" / "scripts" / "flat_compare.tcl"
 SESSION_SECONDS = 3600
 CHECKS = {"setup": "SS", "hold": "FF"}
@@ -98,16 +101,18 @@ def parts(report, check):
     return result
 
 
-def session(level, check, arguments, out_dir):
+def session(level, check, arguments, out_dir, port=None, sdc=None):
     corner = CHECKS[check]
-    folder = out_dir / f"{level}_{check}"
+    port = port or arguments.port
+    folder = out_dir / (f"ports_{level}_{check}" if port == "all" else f"{level}_{check}")
     folder.mkdir(parents=True, exist_ok=True)
     facts_file = folder / "facts.tsv"
     facts_file.unlink(missing_ok=True)
-    (folder / "path.txt").unlink(missing_ok=True)
+    for name in ("path.txt", "ports.tsv"):
+        (folder / name).unlink(missing_ok=True)
     tile, cluster = Path(arguments.tile), Path(arguments.cluster)
     environment = dict(os.environ, COMPARE_OUT=str(folder), CHECK_FACTS=str(facts_file), COMPARE_LEVEL=level,
-                       COMPARE_CHECK=check, COMPARE_PORT=arguments.port)
+                       COMPARE_CHECK=check, COMPARE_PORT=port)
     if level == "flat":
         environment.update(FLAT_LIBS=" ".join(kit_libraries(corner)),
                            FLAT_TILE_NETLIST=str(tile / "layout" / "final.v"),
@@ -116,7 +121,7 @@ def session(level, check, arguments, out_dir):
                            FLAT_CLUSTER_SPEF=str(cluster / "parasitics" / f"{corner}.spef"),
                            FLAT_TILE_DIVIDER=divider(tile / "parasitics" / f"{corner}.spef"),
                            FLAT_CLUSTER_DIVIDER=divider(cluster / "parasitics" / f"{corner}.spef"),
-                           FLAT_SDC=str(MODES["func"]))
+                           FLAT_SDC=str(sdc or MODES["func"]))
         command = ["sta", "-threads", "4", "-no_splash", "-exit", str(TCL)]
     else:
         view = Path(arguments.views) / f"noc_tile_{VIEW_ROLES[corner]}.lib"
@@ -139,16 +144,109 @@ def session(level, check, arguments, out_dir):
     facts = [line.split("\t") for line in facts_file.read_text().splitlines()] if facts_file.is_file() else []
     if status or not facts or facts[-1][0] != "done":
         raise RuntimeError(f"{level} {check}: the session did not finish (status {status}), see {log}")
+    references = {row[1]: row[2] for row in facts if row[0] == "reference"}
+    if port == "all":
+        return {"references": references, "ports": read_ports(folder / "ports.tsv")}
     result = parts(folder / "path.txt", check)
-    result["references"] = {row[1]: row[2] for row in facts if row[0] == "reference"}
+    result["references"] = references
     result["endpoint"] = next(row[1] for row in facts if row[0] == "endpoint")
     result["mean"] = next(float(row[2]) for row in facts if row[0] == "mean" and row[1] == "clk")
     return result
 
 
+def read_ports(table):
+    """{port: (direction, slack in ps or None where the port is not timed)} from a session's ports.tsv."""
+    ports = {}
+    for line in table.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[1] not in ("input", "output"):
+            raise ValueError(f"{table}: unparsed line {line!r}")
+        try:
+            slack = float(fields[2])
+        except ValueError:
+            slack = None
+        ports[fields[0]] = (fields[1], slack if slack is not None and abs(slack) < 1e20 else None)
+    if not ports:
+        raise ValueError(f"{table}: no ports")
+    return ports
+
+
+def pinned_constraints(references, target):
+    """The functional SDC with each clock's port budgets counted from the register that sign-off's session chose.
+
+    The SDC still calls at_mean_arrival first and sets its answer aside: the call propagates the clocks and updates the
+    timing before the flat session reads its SPEF again, and without that update OpenSTA counts the copies' wire
+    capacitance twice.
+    """
+    text = MODES["func"].read_text()
+    for clock, pin in sorted(references.items()):
+        call = f"[at_mean_arrival {clock}]"
+        if text.count(call) != 1:
+            raise ValueError(f"{MODES['func']}: {call} is not there once")
+        line = text.rindex("\n", 0, text.index(call)) + 1
+        text = (f"{text[:line]}at_mean_arrival {clock}\n"
+                f"{text[line:].replace(call, f'[list -clock {clock} -reference_pin [get_pins {{{pin}}}]]', 1)}")
+    if "[at_mean_arrival" in text:
+        raise ValueError(f"{MODES['func']}: a budget is left that counts from the flat session's own mean arrival")
+    header = f"# Written by scripts/flat_compare.py from {MODES['func'].name}, with the registers of sign-off's session"
+    target.write_text(f"{header}\n{text}")
+    return target
+
+
+def all_ports(arguments, out_dir):
+    """Every port of the cluster, flat against the views, with both sessions counting from sign-off's registers."""
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        views = {check: pool.submit(session, "views", check, arguments, out_dir, "all") for check in CHECKS}
+        views = {check: future.result() for check, future in views.items()}
+    sdc = {}
+    for check, result in views.items():
+        if set(result["references"]) != {"clk", "fclk"}:
+            raise ValueError(f"views {check}: sign-off's session chose registers for {sorted(result['references'])}")
+        sdc[check] = pinned_constraints(result["references"], out_dir / f"pinned_{check}.sdc")
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        flat = {check: pool.submit(session, "flat", check, arguments, out_dir, "all", sdc[check])
+                for check in CHECKS}
+        flat = {check: future.result() for check, future in flat.items()}
+
+    lines = ["Every port of noc_cluster, func mode, flat against the tile views as sign-off times them, both counting",
+             "from the registers of sign-off's session. Kinder = views slack less flat slack (positive: the views",
+             "read more slack than flat timing).", ""]
+    lines.append(f"{'check':6s} {'group':14s} {'ports':>6s} {'one side':>9s} {'kinder >0.01':>13s} "
+                 f"{'most kind':>10s}  {'port':28s} {'least kind':>10s}")
+    for check, corner in CHECKS.items():
+        rows = {}
+        for name in sorted(set(flat[check]["ports"]) | set(views[check]["ports"])):
+            group = group_of(name) or "other"
+            row = rows.setdefault(group, {"ports": 0, "one side": 0, "kinder": 0, "most": None, "least": None})
+            flat_slack = flat[check]["ports"].get(name, (None, None))[1]
+            views_slack = views[check]["ports"].get(name, (None, None))[1]
+            if flat_slack is None and views_slack is None:
+                continue
+            if flat_slack is None or views_slack is None:
+                row["one side"] += 1
+                continue
+            kinder = views_slack - flat_slack
+            row["ports"] += 1
+            row["kinder"] += kinder > 0.01
+            if row["most"] is None or kinder > row["most"][0]:
+                row["most"] = (kinder, name)
+            if row["least"] is None or kinder < row["least"][0]:
+                row["least"] = (kinder, name)
+        for group, row in rows.items():
+            if not row["ports"] and not row["one side"]:
+                continue
+            most, name = row["most"] or (float("nan"), "-")
+            least, _ = row["least"] or (float("nan"), "-")
+            lines.append(f"{check + ' ' + corner:6s} {group:14s} {row['ports']:6d} {row['one side']:9d} "
+                         f"{row['kinder']:13d} {most:10.3f}  {name:28s} {least:10.3f}")
+    lines.append("")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--port", default="cross_in_flit[275]", help="input port of noc_cluster")
+    parser.add_argument("--port", default="cross_in_flit[275]",
+                        help="input port of noc_cluster, or all for every port's worst slack, flat against the views")
     parser.add_argument("--tile", default=str(SIGNOFF / "noc_tile"), help="sign-off folder of the tile")
     parser.add_argument("--cluster", default=str(SIGNOFF / "noc_cluster"), help="sign-off folder of the top")
     parser.add_argument("--views", default=str(ROOT / "build" / "tile_backend" / "views"),
@@ -158,6 +256,17 @@ def main():
     start = time.time()
     out_dir = Path(arguments.out).absolute()
     out_dir.mkdir(parents=True, exist_ok=True)
+
+    if arguments.port == "all":
+        try:
+            lines = all_ports(arguments, out_dir)
+        except (OSError, RuntimeError, ValueError) as error:
+            print(f"FLAT COMPARE FAIL: {error}")
+            return 1
+        lines.append(f"flat compare done: 4 sessions, {time.time() - start:.0f} s")
+        (out_dir / "ports_summary.txt").write_text("\n".join(lines) + "\n")
+        print("\n".join(lines))
+        return 0
 
     jobs = [(level, check) for check in CHECKS for level in ("flat", "views")]
     with ThreadPoolExecutor(max_workers=len(jobs)) as pool:

@@ -172,8 +172,12 @@ It then reads the cluster's views in OpenROAD and OpenSTA as the chip will, and 
 The read check loads the abstracts and the three cluster models, links a one-instance top at every corner, holds the
 abstract, models and netlist to one port list, and compares the tile's abstract with the tile master inside the
 cluster's database. The model check times every cluster port through each model, functional at SS, TT and FF and
-``shift`` at SS and FF, and through the cluster's netlist and parasitics, and fails where the model is kinder by more
-than 0.01 ps. None of the views is committed, so they are built again from a checkout. The run records *Hand-off
+``shift`` at SS and FF, and through the cluster's netlist and parasitics with each copy timed by the tile's views,
+and fails where the model is kinder by more than 0.01 ps. The views leave the copies' input wires lumped at their pins,
+and timed flat, with the copies' netlists and parasitics, the cluster's inputs into the copies read up to 3.69 ps less
+hold at FF than through the views (``cross_in_flit[143]``; the worst flat hold at an input is +3.07 ps, run
+``flat_compare_3`` in the run record *Flat timing against sign-off on the cross-link inputs*). The cluster's models
+carry the same difference, so a chip that times the cluster's inputs by them should keep that much hold margin. None of the views is committed, so they are built again from a checkout. The run records *Hand-off
 views of the tile and the cluster* and *Timing models of both modes from one method* explain how each view is written.
 
 =================  ==========================================  ==================================================

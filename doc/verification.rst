@@ -362,7 +362,8 @@ Our own scripts cover what the command does not measure:
 - a scan shift simulation through every chain (``make scan-shift``, the tile only until the top's chains are stitched),
 - a short four-state simulation in Icarus in which no control output is unknown after reset (``make four-state``, both
   RTL levels and the placed tile netlist),
-- flat timing across the hierarchy, on paths between tiles and between the tiles and the top,
+- flat timing across the hierarchy, on paths between tiles and between the tiles and the top, and ``make
+  flat-compare``, which compares it with sign-off's timing through the tile views port by port (outside the release),
 - ``scripts/check_floorplan.py``, which holds the placed design and the flow's settings to the floorplan and scan
   targets (utilization, keep-outs, pin sides, reserved M6 bands, copy orientation, chains, routing layers),
 - the share of SLVT cells.

@@ -55,9 +55,13 @@ Static IR drop at sign-off                      1.209% (8.46 mV)              1.
 ==============================================  ============================  ============================
 
 The global route stage kept all eight east branches' wires (the stage's check), and each branch keeps one M6 track
-in its band, 105.5 to 111.4 um of M6 on it. The detailed route left one marker for 28 passes before it cleared; the
-marker's kind was not looked up. The ECO's route needed one session and met no ``DRT-1231``. Both guard bands hold:
-the cluster keeps 10.13 ps of setup at SS and 5.19 ps of hold at FF.
+in its band, 105.5 to 111.4 um of M6 on it. The detailed route left one marker for 28 passes before it cleared. In
+each report that the stage writes at every fifth iteration, from the 10th to the 40th
+(``build/noc_cluster/reports/cluster_route_drc.rpt-N.rpt``), it is an M3 metal spacing between ``net6999``, a scan
+enable branch of the top's link registers of copy 4, and the M3 landing of a VSS via stack from M7 down to the rail at
+x 9.2 to 9.7 um, y 409.3 um. The router moved the signal's wire along the landing's edge (x 9.25 to 9.67 um) until it
+cleared. The ECO's route needed one session and met no ``DRT-1231``. Both guard bands hold: the cluster keeps 10.13 ps
+of setup at SS and 5.19 ps of hold at FF.
 
 Sign-off
 --------
@@ -113,8 +117,9 @@ IR maps                     PASS: the same analysis as copy IR, maps drawn (819 
 
 Flat timing reads 2.7 ps less setup than the sign-off run (+7.4 against +10.13 ps) from the same cross-link input
 into copy 1 (in ``release_5`` the two differed by 1.0 ps). The sign-off run times each copy by the tile's timing model,
-and flat timing times the copy's netlist with its parasitics. The paths of the two were not compared, so the cause of
-the difference is not known. The
+and flat timing times the copy's netlist with its parasitics. ``make flat-compare`` split the difference
+(``runs/flat_compare.rst``): flat timing counts the port budget from a register 3.97 ps later, and apart from that
+sign-off reads 1.19 ps less setup than flat. The
 abstract leaves 1,336 M7 tracks free (1,327 in ``release_5``) and the same 3,925 M6 band tracks; band 117 (over copy
 1) has 22 free tracks in both, at other positions. The new list is in the integration notes.
 

@@ -127,8 +127,8 @@ tile's clock tree stage on (two cells mirrored differently), and its figures bel
 | Tile static IR drop at peak power | 0.3% (tile share) | 0.190% (1.327 mV) | `release_5` |
 | Cluster static IR drop at sign-off | | 1.209% (8.46 mV) | `release_8` |
 | Static IR drop at every copy, 1.25 times peak power | 21 mV, tile part 2.625 mV | 8.56 mV worst copy (copy 0, VDD), tile part 1.75 mV, top part at most 7.28 mV, the top's own cells 9.03 mV, top 18.78 mW with its activity from the cluster workload (`make copy-ir` PASS); maps in `runs/ir_maps.rst` | `release_8` |
-| Tile timing models against the flat tile | never kinder | view-accuracy PASS, 25,240 arcs, `func` at SS, TT and FF and `shift` at SS and FF, at least 0.03 ps less kind (`runs/release_5.rst`) | `release_5` |
-| Cluster timing models against the flat cluster | never kinder | model check PASS, `func` at SS, TT and FF and `shift` at SS and FF, resets and straps included: on every port group at least 0.44 ps less kind than flat | `release_8` |
+| Tile timing models against the flat tile | never kinder | view-accuracy PASS at the tile's pins, 25,240 arcs, `func` at SS, TT and FF and `shift` at SS and FF, at least 0.03 ps less kind (`runs/release_5.rst`); at the cluster's inputs, with the top's drivers, up to 3.69 ps kinder at hold (`runs/flat_compare.rst`, Open items below) | `release_5`, `flat_compare_3` |
+| Cluster timing models against the flat cluster | never kinder | model check PASS, `func` at SS, TT and FF and `shift` at SS and FF, resets and straps included: on every port group at least 0.44 ps less kind than the cluster's netlist with each copy timed by the tile's views (which read up to 3.69 ps more hold than the copies' netlists, Open items below) | `release_8` |
 | SLVT share of cells | at most 35% | 12.7% tile, 7.8% top, 12.3% in all; copies' clock pins 5.7 ps apart at SS | `release_8` |
 | Routing, DRC and LVS | clean | sign-off routing rules 0 (nets with a non-default rule held to the LEF spacing), 0 DRC violations, LVS traced clean at both levels; the cluster's detailed route and its ECO's route ended at 0 markers with the clock nets' double spacing | `release_8` |
 | Channels between copies | at most 12 um | 11.874 um, pitch 113.664 um | `release_2` |
@@ -154,7 +154,7 @@ ready, also during the hold after a fabric reset (`3822938`, `c6f95f7`).
 
 Closed: the tile's power grid (0.189% against 0.3%) and its timing; the configuration path into the copies (the
 cluster's setup missed by 9.4 ps before); tile timing models that are never kinder than the flat tile at SS, TT and FF
-(`make view-accuracy`); the cluster's hold at FF on the cross-link inputs into the copies, by the ECO stage on the
+(`make view-accuracy`, at the tile's pins); the cluster's hold at FF on the cross-link inputs into the copies, by the ECO stage on the
 routed database (`runs/cluster_eco.rst`); the copy port monitor of the configuration rules (`make copy-port-monitor`),
 the design review of the configuration change (`make config-review`) and the tile's credit return after its own and
 its partners' resets (`make link-reset`), all three in `make test`; the access lengths over clock ratios and `fclk`
@@ -174,9 +174,21 @@ Open items and known weaknesses, none of them in `signoff/pending`:
   (`runs/abstract_trial.rst`). The integration notes advise guides of the chip's own for the express links.
 - The copies' link inputs leave little between setup and hold: in `release_1` the cross-link inputs into the copies'
   east inputs had about 10 ps between setup (+6.3 ps at SS) and hold after the ECO's buffers; in `release_8` the
-  worst setup is +10.13 ps at SS and the worst hold +5.19 ps at FF, both on cross-link inputs into east inputs, and
-  flat timing reads +7.4 ps of setup from the same input (1.0 ps below sign-off in `release_5`, 2.7 ps in
-  `release_8`; the two runs' paths were not compared, so the cause is not known). The chip must keep both ends of the 420 ps budget.
+  worst setup is +10.13 ps at SS and the worst hold +5.19 ps at FF, both on cross-link inputs into east inputs. The
+  chip must keep both ends of the 420 ps budget.
+- Flat timing reads +7.4 ps of setup from the input of sign-off's worst setup, 2.78 ps less than sign-off. `make
+  flat-compare` (`runs/flat_compare.rst`) finds the cause: flat timing counts the port budgets from a register of its
+  own choosing, 3.97 ps later at SS (0.97 ps at FF) than sign-off's; from sign-off's register it reads +11.34 ps there.
+  The 1.0 ps of `release_5` was not analysed.
+- Sign-off's tile views read up to 3.69 ps more hold at FF than flat timing at the cluster's inputs into the copies,
+  counted from the same register (`cross_in_flit[143]`; 220 inputs by more than 0.01 ps, 52 by more than 2 ps; run
+  `flat_compare_3` on `release_8`). The top's last cell drives the copy's pin capacitance lumped in sign-off's session
+  and the copy's wire behind its resistance flat, so it is slower in sign-off. `make view-accuracy` measures from the
+  copies' pins and does not see it. No input misses flat (worst +3.07 ps, `cross_in_flit[431]`, where sign-off's worst
+  is +5.19 ps), and the cluster's models, timed against the same views, inherit the difference. At setup the views
+  are kinder by 0.30 ps at most.
+- Flat timing's second SPEF read gives the copies' wire capacitance once only because the SDC updates the timing
+  between the reads (`runs/flat_compare.rst`, section Reading the parasitics); no check guards that.
 - On `release_2`'s inputs the cluster ECO's first session stopped on DRT-1231 and only the second routed to 0 markers;
   the cause of DRT-1231 is not found (`runs/cluster_eco_markers.rst`). In `release_5` and `release_8` one session routed to 0.
 - The guard band is kept by the tile's ECO. The cluster's own figures (+10.13 ps setup, +5.19 ps hold in `release_8`)
@@ -214,6 +226,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Pytho
 | `make signoff` | both levels to GDS, both sign-off runs and the own checks; fails unless all pass. `RECORD="noc_cluster"` (or `noc_tile`, or both) lets that level's run also renew its rows of `runs/signoff.csv` after a change that moves its figures |
 | `make release` | `make signoff`, then `make handoff`, the band check, both abstract checks and the IR maps on the same build |
 | `make compare-builds OTHER=folder` | every stage database of both levels against another build folder's, by checksum |
+| `make flat-compare PORT=name` | the worst setup and hold path from one cluster input, flat and as sign-off times it, split into the parts that make the slacks differ; `PORT=all` compares every port's slack with both counting from sign-off's registers (`runs/flat_compare.rst`) |
 | `make ir-maps`, `make copy-ir-propagated`, `make cell-census`, `make view-accuracy`, `make handoff` | IR maps of every copy, the IR drop with the top's inputs toggling in half the cycles instead of the cluster workload, cells added by stage, tile models against the flat tile, hand-off views |
 
 The test command is `make test`. Build results go to `build/`.
